@@ -1,0 +1,181 @@
+tipton-rdd design review
+========================
+
+The plan was reviewed before design work against the requirements alone, for
+normal operation, for limits, errors and mode changes, and against its
+budgets. A second review of the revised plan added R11 to R16. Each finding
+below was shown with a failing case, and the plan was changed as its fix says.
+The specification states the result. Bench runs are named by their plusargs
+(``test=...``), and ``make model`` runs the Murphi models of the tag protocol
+and of the pyramid publish rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a roll width of 64 words, one channel at full rate and
+       ``col_ready`` low for 12.3 us, the output and entry FIFOs fill, the next
+       pyramid entry is lost because the tap has no ready, and every later fine
+       entry of that channel lands one index low.
+     - high
+     - One entry-FIFO word carries a pyramid and a roll entry with their own
+       valid bits. The core side pops in every cycle and drops a roll entry
+       that finds the output FIFO full, counting it in ROLL_OVERRUNS. The roll
+       width is 2 words at least. Entries carry their index and the writer
+       checks it.
+     - ``test=roll_overrun``
+   * - R2
+     - At ``BOUNDARIES_PER_WORD`` = 4 and a step of 4.0 one word closes four
+       columns, and with the first record at 12 cycles the fourth is written at
+       cycle 15, over the 14-cycle budget.
+     - high
+     - The first record is written 10 cycles after the response is accepted,
+       with the stage list of the specification. R16 extends the fix to
+       narrower columns.
+     - ``scripts/check_latency``
+   * - R3
+     - Reorder-buffer macros turned by 90 degrees put their Metal4 supply bars
+       parallel to the Metal5 straps, so their supplies stay unconnected and
+       the supply check and LVS fail.
+     - high
+     - No macro is turned. The reorder pair is placed unrotated, face to face
+       across a logic channel, in the east above the read-data pins.
+     - ``scripts/check_floorplan``, the CI supply check at placement, and the
+       signoff checks grid, macros and lvs
+   * - R4
+     - A registered ``rd_req_ready`` gives 58.75 M requests/s against the
+       117.5 M needed, and a registered ``col_ready`` gives 37 M records/s
+       against 74.25 M.
+     - high
+     - Outputs come from flops, and an incoming ready goes straight into the
+       advance logic of its output register.
+     - ``test=workload`` (FIGURE items_per_kcycle, at least 990),
+       ``test=narrow``
+   * - R5
+     - With 1,003 words of channel 0 acquired, start 0, step 100.0 and 2,048
+       columns, no word count reaches clk_core, column 160 is closed with 48
+       samples and divided by 100, and columns 161 to 2,047 never close, so the
+       ZOOM gate stays open.
+     - high
+     - Each channel's word count crosses Gray-coded. A command takes a
+       snapshot of the published counts, only whole columns below it are
+       delivered, the status gives their number, and out-of-range commands are
+       refused.
+     - ``test=filling``, ``test=registers``
+   * - R6
+     - At a step of 20 the output FIFO fills and ZOOM closes while the mapper
+       presents tag 17 to the ungated request register, so the frozen valid
+       issues tag 17 twice with 65 reads outstanding.
+     - high
+     - Every transfer out of a gated region uses valid and ready, with valid
+       qualified by the source region's gate enable.
+     - ``test=reorder`` (the hub checks that no tag is outstanding twice),
+       ``make model``
+   * - R7
+     - ``rst_acq_n`` alone for 4 cycles at word 5,000 restarts the reducer
+       while the writer continues at entry 4, so every later entry is 910 words
+       off its raw address. After 2^20 words of a channel, entry 1,024 wraps
+       to 0.
+     - high
+     - A reset of clk_acq or clk_core alone ends the record on both sides with
+       a sticky status, and acquisition needs a new start. The word count
+       saturates at 2^20 and the pyramid stops at 1,024 fine entries while roll
+       continues.
+     - ``test=resets``. Saturation at 2^20 words is too long to simulate and
+       is not covered by a run.
+   * - R8
+     - ``rst_cfg_n`` asserted asynchronously in mid-readout changes run, roll
+       and command bits at any point of the clk_core cycle on timed paths, and
+       a gate enable can change in its setup window and cut a runt clock pulse.
+     - medium
+     - The clk_cfg registers are reset synchronously on clk_cfg. Gate enables
+       come from flops of their own clock. The active command is held in
+       clk_core, and clk_acq captures its settings when the synchronized run
+       bit rises.
+     - ``test=resets`` (``rst_cfg_n`` in mid-readout and mid-roll), signoff
+       timing (gating slack in both modes at both corners)
+   * - R9
+     - With the pyramid wrappers' 1,174 pin flops ungated, 23 to 39% of the
+       clk_core flops are ungated against 15%. Gating them instead through the
+       bank channel's only opening costs 2.6 to 3.3 ns of insertion against
+       2.7 ns.
+     - high
+     - Write flops are behind PYRAMID. Only the macro clocks and the shared
+       address and enable flops stay ungated, with the capture flops that R15
+       adds. A 40 um corridor splits rows 2 and 3 so the clock reaches the
+       channel from below.
+     - ``scripts/check_gated_share``, ``scripts/check_clock_tree``
+   * - R10
+     - ``A_DIN`` and ``A_BM`` need about 1.0 ns of hold at the slow corner, so
+       with balanced clocks each of about 1,050 macro inputs misses hold by 0.5
+       to 0.7 ns and needs 17,000 to 34,000 um2 of delay cells.
+     - medium
+     - The macro clocks lead the flops at their pins by about 0.4 ns, and the
+       skew figure includes the macro clock pins.
+     - signoff timing (hold at both corners), ``scripts/check_clock_tree``,
+       the hold-buffer count in the run records
+   * - R11
+     - With the front end streaming through a start, clk_acq takes the start
+       two or three clk_acq cycles after the RUN write, so the hub numbers as
+       word 0 a word that the block never counts, and every raw read is off by
+       those words.
+     - high
+     - The tap is idle from the RUN write until STATUS.RUNNING. The hub and the
+       block both number the first valid word after as word 0.
+     - ``test=modes`` (a stream that runs before RUN and idles until RUNNING)
+   * - R12
+     - A start written during a readout clears the counts, and the readout
+       goes on mixing pyramid blocks of the old record with raw words of the
+       new one.
+     - high
+     - A start aborts the readout, clears the counts in both domains by
+       handshake, and commands are refused until RUNNING.
+     - ``test=modes``
+   * - R13
+     - With ``col_ready`` low and the output FIFO full, ZOOM is held closed by
+       the FIFO occupancy, so after an abort the outstanding responses are
+       never taken and the readout never ends.
+     - high
+     - While a readout ends, ZOOM stays open whatever the FIFO holds, and its
+       records are discarded before the FIFO.
+     - ``test=modes`` (abort with the output FIFO full)
+   * - R14
+     - After ``rst_acq_n`` alone, CTRL.RUN is still 1, so clk_acq leaves reset,
+       sees RUN and counts from word 0 while the hub goes on, and the record
+       drifts.
+     - high
+     - A reset of clk_acq or clk_core clears CTRL.RUN, and the minimum reset
+       length lets the cleared RUN reach clk_acq before release.
+     - ``test=resets``, ``test=reset_min``
+   * - R15
+     - The bank returns a pyramid entry two cycles after the read. If ZOOM
+       closes in between, gated capture flops miss the data and the column's
+       sum is short by a whole block.
+     - high
+     - Read data is captured in ungated flops, and a pyramid read is issued
+       only with a slot reserved for its data.
+     - ``test=reorder`` (ZOOM closing repeatedly with pyramid entries in the
+       columns), ``make model``
+   * - R16
+     - At a step of 1.0 a word closes 16 columns, and at one record a cycle
+       the 16th record of a word is written at t0+25.
+     - high
+     - Each pass writes up to ``BOUNDARIES_PER_WORD`` records a cycle into the
+       output FIFO storage, so the last record is at t0+13 for B = 4. B = 2 and
+       B = 3 can't meet the budget at a step of 1.0 (t0+17 and t0+15).
+     - ``scripts/check_latency``, ``test=narrow``
+
+Noted with the plan
+-------------------
+
+A single-port macro pair can't take a write and a read in one cycle, so the
+reorder buffer moves one word a cycle only by bypass while the hub answers in
+order, and each response that returns out of order costs up to one cycle. This
+is stated in the specification. ``test=reorder`` checks function with
+out-of-order responses and records the rate.

@@ -1,0 +1,810 @@
+tipton-rdd specification
+========================
+
+tipton-rdd is the roll and zoom readout decimator of a four-channel
+oscilloscope acquisition ASIC. It taps the acquisition stream, keeps a
+min/max/mean pyramid of the record in eight SRAM macros, and reads out a window
+of the record as one 37-bit record per display column. A readout combines
+pyramid entries with raw words that it reads back from the chip's memory hub,
+so a column of any width costs a few reads at its edges and one entry for its
+middle. In roll mode the block sends one record per roll column straight from
+the acquisition stream to the renderer instead.
+
+The block is built in IHP SG13G2 as one flat level, ``tipton_rdd``, for
+117.5 MHz on clk_core, at about 31,000 instances as placed. The ports and
+registers are specified in the interface reference. Notes for the chip team are
+kept in the integration notes.
+
+Parameters
+----------
+
+=======================  =======  ======  ==================================================
+Parameter                Default  Legal   Meaning
+=======================  =======  ======  ==================================================
+``BOUNDARIES_PER_WORD``  4        2 to 8  column ends resolved in one pass over a raw word (B)
+``SCAN_CHAINS``          8        8       scan chains, fixed by the chain plan below
+=======================  =======  ======  ==================================================
+
+Settings of 2 and 3 are legal but miss the latency budget at a step of 1.0
+(see `Pipeline and latency`_).
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Unit
+     - Module
+     - Clock and region
+   * - acquisition reducer
+     - ``rdd_acq_reducer``
+     - clk_acq, ACQ
+   * - entry crossing
+     - ``rdd_async_fifo``, 8 deep
+     - write side ACQ, read side PYRAMID
+   * - pyramid writer
+     - ``rdd_pyramid_writer``
+     - clk_core, PYRAMID
+   * - pyramid bank
+     - ``rdd_pyramid_bank`` with six ``rdd_sram_*`` wrappers
+     - macro clocks, shared address and enable flops and capture flops ungated, write flops PYRAMID
+   * - readout control
+     - ``rdd_readout_control``
+     - clk_core, ungated
+   * - zoom mapper
+     - ``rdd_zoom_mapper``
+     - clk_core, ZOOM, request port register ungated
+   * - reorder buffer
+     - ``rdd_reorder_buffer`` with two ``rdd_sram_64x64``
+     - control ZOOM, macros and response port register ungated
+   * - column reducer
+     - ``rdd_column_reducer``
+     - clk_core, ZOOM
+   * - output
+     - ``rdd_output``, ``rdd_async_fifo`` 16 x 37
+     - write side OUTPUT, read side clk_pix
+   * - registers
+     - ``rdd_regs``
+     - clk_cfg
+   * - clocking and resets
+     - ``rdd_clock_control``, ``rdd_clock_gate``, ``rdd_sync``, ``rdd_reset_sync``
+     - ungated
+
+Acquisition words enter on clk_acq. The reducer forms each word's min, max and
+sum, accumulates them per channel, and emits a fine pyramid entry every 1,024
+words of a channel and, in roll mode, a roll entry every roll column. Both kinds
+cross to clk_core in one word of the entry FIFO. The pyramid writer pops the FIFO
+in every cycle, writes fine entries, merges them into levels 1 and 2, and
+publishes per-channel block counts. Roll entries go from the writer side to the
+output FIFO.
+
+A readout command is taken from the registers. The zoom mapper walks its
+columns, splits each column into pyramid blocks and raw words, and sends an
+ordered item stream to the column reducer. Raw words are read from the hub over
+the tagged port and put back in order by the reorder buffer. Pyramid entries are
+read from the bank. The column reducer closes columns, computes each mean by
+reciprocal multiply, and writes records to the output FIFO, whose read side
+drives the column port on clk_pix.
+
+Samples and words
+-----------------
+
+A word is 128 bits and holds 16 unsigned 8-bit samples of the channel on
+``acq_channel``. Lane i is bits [8i+7:8i] and holds sample 16k+i of word k, so
+lane 0 is the earliest sample. A word is transferred at a clk_acq edge where
+``acq_valid`` is high. The tap has no ready.
+
+Each channel numbers its own words from 0 at the start of acquisition. Word k of
+channel c lies at hub word address ``{RAW_BASE[27:22], c[1:0], k[19:0]}``, that
+is RAW_BASE + (c << 20) + k. A channel's record holds at most 2^20 words (2^24
+samples). Its word count then saturates at 2^20, its pyramid stops, the
+RECORD_FULL event is set, and roll entries continue.
+
+Number formats
+--------------
+
+=================  ========  ==================================================================
+Quantity           Format    Definition
+=================  ========  ==================================================================
+sample             u8        one lane of a word
+fine sum S_f       u22       sum of the 16,384 samples of a fine block
+fine mean          8.8, u16  mean16 = S_f >> 6
+level-1 mean       8.4, u12  mean12 = (sum of its 16 fine mean16) >> 8
+level-2 mean       8.4, u12  mean12 = (sum of its 256 fine mean16) >> 12
+start, step        32.16     {integer 32 bits, fraction 16 bits}
+position           36.16     pos_c = start + c * step, exact
+column start       u36       s_c = floor(pos_c)
+column width       u25       n = w_c = s_{c+1} - s_c, floor(step) or floor(step) + 1
+column sum S       u32       raw samples, plus mean16 << 6 per fine entry, mean12 << 14 per
+                             level-1 entry and mean12 << 18 per level-2 entry
+reciprocal R(n)    u33       ceil(2^32 / n)
+column mean        u8        (S * R(n)) >> 32
+roll reciprocal    u28       Rr = ceil(2^32 / (16W)), W the roll width in words
+roll mean          u8        (S * Rr) >> 32, S the sum of the roll column's 16W samples
+=================  ========  ==================================================================
+
+Every right shift truncates. A level-2 mean is formed from the fine means and
+not from the level-1 means, so it carries one truncation only.
+
+**Bound on the mean.** Each pyramid contribution is at most the true sum of its
+samples, because mean16 << 6 = 64 floor(S_f / 64) <= S_f. A level-1
+contribution is 2^14 floor(M / 2^8) <= 2^6 M, where M is the sum of its fine
+means, and a level-2 contribution is bounded in the same way. So S is at most the true
+sum of the column's n samples, and S <= 255n. The step is below 2^24, so
+n <= 2^24 and S < 2^32. Write R(n) = 2^32/n + d with 0 <= d < 1. Then
+
+    S R(n) / 2^32 = S/n + S d / 2^32.
+
+The first term is at most 255 and the second is below S / 2^32 < 1, so the sum is
+below 256 and the mean is at most 255. The second term is not negative, so the
+mean is never below floor(S/n). It exceeds floor(S/n) by one at most, and only
+where S d / 2^32 >= 1/n, which needs 255n / 2^32 > 1/n, that is n >= 4,105. For
+columns of 4,104 samples or fewer the mean equals floor(S/n). The roll mean has
+the same bound, with 16W in place of n.
+
+Pyramid
+-------
+
+Levels
+~~~~~~
+
+=======  ==============  ===================  ================  ==========
+Level    Block size      Blocks per channel   Mean              Published
+=======  ==============  ===================  ================  ==========
+raw      16 (one word)   2^20                 (samples)         u21 words
+fine     2^14            1,024                mean16, 8.8       u11
+level 1  2^18            64                   mean12, 8.4       u7
+level 2  2^22            4                    mean12, 8.4       u3
+=======  ==============  ===================  ================  ==========
+
+Block i of a level covers samples [i * size, (i + 1) * size). A block's min and
+max are exact over its samples.
+
+Memory layout
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 40 26
+
+   * - Instance
+     - Macro
+     - Word at address a
+     - Holds
+   * - ``u_pyr_minmax_lo``
+     - 512x64
+     - lane c (bits [16c+15:16c]) holds {max, min} of channel c
+     - fine entries 0 to 511
+   * - ``u_pyr_minmax_hi``
+     - 512x64
+     - as above
+     - fine entries 512 to 1,023
+   * - ``u_pyr_mean_lo``
+     - 512x64
+     - lane c holds mean16 of channel c
+     - fine entries 0 to 511
+   * - ``u_pyr_mean_hi``
+     - 512x64
+     - as above
+     - fine entries 512 to 1,023
+   * - ``u_pyr_coarse_minmax``
+     - 256x64
+     - lane c holds {max, min} of channel c
+     - level 1 at 0 to 63, level 2 at 64 to 67
+   * - ``u_pyr_coarse_mean``
+     - 256x48
+     - lane c (bits [12c+11:12c]) holds mean12 of channel c
+     - level 1 at 0 to 63, level 2 at 64 to 67
+   * - ``u_rob_lo``, ``u_rob_hi``
+     - 64x64
+     - address = tag
+     - reorder buffer, data bits 63:0 and 127:64
+
+Fine entry e of channel c is at address e[8:0] of the ``_lo`` macro for e < 512
+and of the ``_hi`` macro otherwise. One lane is written at a time through the
+bit mask. Addresses 68 to 255 of the coarse macros are not used.
+
+Writing and publishing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The writer writes a fine entry to its min/max and mean macros in one cycle. It
+accumulates the min, max and mean sum of each channel's level-1 and level-2
+blocks in flops, and writes a coarse block only when it is complete. A write
+always wins its macro and a read of that macro waits. A block is published,
+that is counted in its channel's published count, only after its last write has
+been performed, so a read can never return a block that is partly written.
+
+Every entry carries its index across the crossing. The writer compares it with
+its own count of the channel's fine entries. On a mismatch the entry is not
+written and the INDEX_ERROR event is set.
+
+Readout
+-------
+
+Command
+~~~~~~~
+
+====================  ===============  ========================  ==========================
+Field                 Register         Legal range               Otherwise
+====================  ===============  ========================  ==========================
+channel               CMD_CHANNEL      0 to 3                    (every value is legal)
+start, integer part   CMD_START_INT    0 to 2^24 - 1             refused
+start, fraction       CMD_START_FRAC   0 to 0xFFFF               (every value is legal)
+step, integer part    CMD_STEP_INT     1 to 2^24 - 1             refused
+step, fraction        CMD_STEP_FRAC    0 to 0xFFFF               (every value is legal)
+columns               CMD_COLUMNS      1 to 2,048                refused
+====================  ===============  ========================  ==========================
+
+A GO write issues the command. It is refused, with the CMD_REFUSED event and
+READOUT_STATUS.REFUSED, when a field is out of range, when CTRL.ROLL is 1, when
+STATUS.STARTING is 1, when a readout is active (ending included), or when
+rst_acq_n or rst_pix_n is in effect. A refused command changes nothing else.
+The command fields and RAW_BASE are copied into clk_core on acceptance, so
+writes to them during a readout apply to the next command.
+
+Snapshot and deliverable columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On acceptance the readout takes a snapshot of the channel's published word
+count Nw and block counts Pf, P1 and P2. Column c covers samples
+[s_c, s_{c+1}). It is deliverable if s_{c+1} <= 16 Nw. Positions grow with c,
+so the deliverable columns are a prefix 0 to D - 1 of the command's columns.
+The readout delivers those D records in column order and then ends. With D = 0
+it ends without a request. Blocks published after the snapshot are not used by
+that readout.
+
+Level selection and decomposition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level of column c, L(c), is the largest of raw (16), fine (2^14),
+level 1 (2^18) and level 2 (2^22) whose block size is no larger than w_c. The
+column is then covered from p = s_c up to s_{c+1} by this rule:
+
+1. If p is not a multiple of 16, or p + 16 > s_{c+1}, samples p up to the end of
+   that word or to s_{c+1}, whichever comes first, are taken from raw word
+   floor(p/16) (a partial word).
+2. Otherwise the largest level l no higher than L(c) is taken for which p is a
+   multiple of size(l), p + size(l) <= s_{c+1}, and block p / size(l) is
+   published in the snapshot. Raw words always qualify. That block covers the
+   next size(l) samples.
+
+A raw word shared by two or more columns is read once and split between them.
+Items reach the column reducer in sample order. Min and max are exact over the
+column's samples, and S follows the number formats above.
+
+Example
+~~~~~~~
+
+Channel 0 holds Nw = 40,000 words (640,000 samples) with Pf = 39, P1 = 2 and
+P2 = 0. The command is start 250,000.0, step 300,000.0, columns 2. Then
+s_0 = 250,000, s_1 = 550,000 and s_2 = 850,000. Column 0 ends at
+550,000 <= 640,000 and is deliverable. Column 1 ends past the data, so D = 1.
+Column 0 is 300,000 samples wide and L(0) is level 1.
+
+=====================  ===============================  =====
+Samples                Source                           Items
+=====================  ===============================  =====
+250,000 to 262,143     raw words 15,625 to 16,383       759
+262,144 to 524,287     level-1 block 1                  1
+524,288 to 540,671     fine block 32                    1
+540,672 to 549,999     raw words 33,792 to 34,374       583
+=====================  ===============================  =====
+
+The column takes 1,344 items. Its sum is the raw samples plus
+mean12(level-1 block 1) << 14 plus mean16(fine block 32) << 6, and its mean is
+(S * 14,317) >> 32, since R(300,000) = 14,317. The record is
+{2'd0, 11'd0, mean, max, min}. If the snapshot had P1 = 1, because level-1 block
+1 was still being written, fine blocks 16 to 31 would stand in for it and the
+column would take 1,359 items.
+
+Narrow columns share words. With start 0.0 and step 37.25, columns 0 to 3 start
+at samples 0, 37, 74, 111 and 149 ends them. Words 0 to 9 are read once each.
+Word 2 is split at sample 37 between columns 0 and 1, word 4 at 74, word 6 at 111
+and word 9 holds the end of column 3 (samples 144 to 148). Columns 0 to 2 are 37
+samples wide and use R(37) = 116,080,198. Column 3 is 38 wide and uses
+R(38) = 113,025,456.
+
+Raw reads and reordering
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A raw read requests ``rd_req_addr`` = RAW_BASE + (channel << 20) + word with the
+next tag. Tags are issued in order 0, 1, ..., 63, 0, ..., and a tag is issued
+again only after its response has been accepted and its word consumed, so at
+most 64 reads are outstanding. The hub may answer in any order. The response
+whose tag is the oldest outstanding bypasses the reorder macros. Other
+responses are written to the macros and read back in turn. A single-port macro
+pair can't take a write and a read in one cycle, so each response that returns
+out of order can cost one cycle. ``rd_rsp_ready`` is low only while the logic
+behind it is in reset or can't store the word.
+
+Pyramid items are read from the bank over the internal read port. The bank
+returns the entry from capture flops two cycles after the read, and a pyramid
+read is issued only with a slot reserved for its data, so no data is lost when
+the ZOOM region stops between the read and the return.
+
+Column reduction and records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column reducer takes one item a cycle. A raw word arrives with its lane
+masks, and one pass resolves up to B column ends with a segmented min, max and
+sum over the 16 lanes. A word with k ends takes ceil(k/B) passes, one a cycle.
+Pyramid entries join a column as their min, max and scaled mean. The two
+reciprocals R(floor(step)) and R(floor(step) + 1) are computed by a serial
+divider when the command starts. A column record is
+``{channel[1:0], column[10:0], mean[7:0], max[7:0], min[7:0]}`` with channel in
+bits 36:35 and min in bits 7:0. Every record of one pass is written into the
+output FIFO storage in the same cycle, lowest column first.
+
+End, abort and status
+~~~~~~~~~~~~~~~~~~~~~
+
+A readout ends normally when its last deliverable record has been written to the
+output FIFO and every tag has returned. It is aborted by an ABORT write, a write
+that changes CTRL.RUN, CTRL.ROLL going to 1, and rst_cfg_n, rst_pix_n or
+rst_acq_n. After an abort no further request is issued and every outstanding
+response is still accepted. The ZOOM region stays open while the readout ends,
+whatever the output FIFO holds, and records not yet written to the output FIFO
+are discarded before it, so an aborted readout can end while the FIFO is full.
+
+When a readout ends, READOUT_DONE is set, READOUT_STATUS.ACTIVE falls,
+READOUT_STATUS.COLUMNS gives the records written to the output FIFO (D after a
+normal end) and READOUT_STATUS.ABORTED tells an abort apart. While a readout is
+active, COLUMNS counts the records written so far. A reset of clk_core ends a
+readout at once and returns READOUT_STATUS to 0 without READOUT_DONE.
+
+Roll mode
+---------
+
+The roll width W (ROLL_WIDTH, 2 to 65,535 words) is the value that clk_acq takes
+when acquisition starts. Each channel splits its words into roll columns of W
+words from its word 0, while acquisition runs and also past 2^20 words. A roll
+entry holds the min and max of the column's 16W samples and the roll mean. Its
+column field is the channel's roll-column number modulo 2,048.
+
+A roll entry is sent only if roll mode, as seen in clk_acq, is 1 when its column
+completes. On clk_core it goes to the output FIFO when CTRL.ROLL is 1 and the
+FIFO has room. With CTRL.ROLL 1 and no room it is dropped, ROLL_OVERRUNS counts
+it (saturating at 65,535) and the ROLL_OVERRUN event is set. With CTRL.ROLL 0 it
+is dropped silently. Around a change of CTRL.ROLL an entry already in flight may
+be delivered or dropped.
+
+The width is at least 2 words because the entry FIFO pops one word per core
+cycle. One word a clk_acq cycle at W = 2 gives at most 62.5 M entries/s against
+117.5 M pops/s, so the entry FIFO never fills and no pyramid entry is lost behind
+a roll entry.
+
+Modes
+-----
+
+==============  ========  =========  ====================================================
+Mode            CTRL.RUN  CTRL.ROLL  Behaviour
+==============  ========  =========  ====================================================
+idle            0         0          record kept, readouts allowed
+acquisition     1         0          record grows, readouts of the filling record allowed
+roll            1         1          roll entries to the output, readouts refused
+roll, stopped   0         1          nothing sent, readouts refused
+==============  ========  =========  ====================================================
+
+A start is a write that sets CTRL.RUN from 0 to 1. It aborts any readout, clears
+the word and block counts in clk_core and the counts in clk_acq by handshake,
+passes RUN to clk_acq and sets STATUS.RUNNING once clk_acq has taken its
+settings, computed Rr and cleared its counts. STATUS.STARTING is 1 from the write until then,
+and readout commands are refused meanwhile. No entry of the previous
+acquisition is written to the pyramid after the start. The front end holds
+``acq_valid`` low from the write until RUNNING reads 1, so the hub and the block
+both number the first valid word after as word 0.
+
+A stop is a write that clears CTRL.RUN, and RUNNING falls with it. Words after
+the synchronized stop are ignored. The record keeps its data and counts and can
+be read out, and entries already in the entry FIFO are still written.
+
+A write that changes RUN and ROLL together is one change. It aborts a readout
+once, and a start with ROLL set begins roll mode at RUNNING. A write that leaves
+RUN unchanged neither starts nor stops, and ROLL going to 0 aborts nothing.
+
+Pipeline and latency
+--------------------
+
+The latency runs from a read response accepted at the port (edge t0) to each
+column record that it closes written into the output FIFO storage, without
+contention. The budget is 14 clk_core cycles.
+
+=========  ================================================  ========
+Edge       Stage (register loaded at this edge)              Region
+=========  ================================================  ========
+t0         response port register (accept)                   ungated
+t0+1       bypass select with lane masks                     ZOOM
+t0+2       reduction 1                                       ZOOM
+t0+3       reduction 2                                       ZOOM
+t0+4       reduction 3                                       ZOOM
+t0+5       column merge                                      ZOOM
+t0+6       multiply 1                                        ZOOM
+t0+7       multiply 2                                        ZOOM
+t0+8       record stage                                      ZOOM
+t0+9       write, records registered in the output stage     OUTPUT
+t0+10      write, first pass in the output FIFO storage      OUTPUT
+=========  ================================================  ========
+
+Pass p of a word (p from 0) is in the storage at t0+10+p. A word with k ends
+finishes at t0 + 9 + ceil(k/B). At a step of 1.0 a word closes 16 columns, so
+the last record is at t0+13 for B = 4, t0+15 for B = 3 and t0+17 for B = 2. B = 2
+and B = 3 therefore miss the budget at a step of 1.0, and every setting from 4 to
+8 meets it.
+
+The output FIFO takes up to B records a cycle into its storage, but the Gray
+write pointer sent to clk_pix advances by at most one a clk_core cycle and trails
+the storage pointer, so it stays a valid Gray crossing. Its write side reports
+room for a full pass with a registered flag.
+
+The reducer sustains one raw word or one pyramid entry a core cycle while the hub
+answers in order, nothing is written to the pyramid, and columns are at least two
+items wide. Records leave at most one a clk_pix cycle (74.25 M/s).
+
+Resets
+------
+
+All four resets assert asynchronously, are active low, and are released
+synchronously in each domain through ``rdd_reset_sync`` (two flops). All four
+clocks run during any reset. No port accepts a transfer while the logic behind
+it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset alone
+     - Effect
+   * - rst_core_n
+     - Every clk_core flop and both sides of the entry FIFO and of the output
+       FIFO are reset. CTRL.RUN is cleared, with RESET_ENDED if it was 1. Any readout
+       ends at once with READOUT_STATUS at 0. The word and block counts read 0
+       until the next start.
+   * - rst_acq_n
+     - Every clk_acq flop and both sides of the entry FIFO are reset. The
+       clk_core word and block counts are cleared and read 0 until the next
+       start. CTRL.RUN is cleared, with RESET_ENDED if it was 1, and any
+       readout is aborted.
+   * - rst_pix_n
+     - The clk_pix side and both sides of the output FIFO are reset, and the
+       records in it are lost. Any readout is aborted. Roll entries that meet
+       the FIFO in reset are dropped and counted as overruns.
+   * - rst_cfg_n
+     - Every register takes its reset value, so RUN and ROLL clear, any readout
+       is aborted, and acquisition stops normally with the record kept.
+
+The clk_cfg reset also asserts on a clk_cfg edge, at the latest the second after
+rst_cfg_n falls, because the registers' paths into clk_core are timed. From that
+edge the registers hold their reset values and the AXI port accepts nothing.
+RESET_ENDED is set when clk_cfg, out of reset, sees a reset of clk_core or
+clk_acq clear CTRL.RUN, so resets asserted together leave EVENTS at 0. Around a
+reset of clk_core, READOUT_DONE and CMD_REFUSED may also be set (order free),
+because their toggles in clk_core are cleared by that reset.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Every reset must be held for at least 16 clk_cfg periods (272.3 ns), alone or
+together. The longest chain that a reset must complete before it is released is
+the end of the record after rst_core_n alone, because clk_acq keeps running and
+must see RUN at 0 before the entry FIFO's write side leaves reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - Chain
+     - Depth
+     - Worst
+   * - rst_cfg_n: synchronized reset applied to the registers
+     - 2 clk_cfg edges
+     - 34.0 ns
+   * - rst_acq_n or rst_core_n seen in clk_cfg, RUN cleared and RESET_ENDED set
+     - 3 + 1 clk_cfg edges
+     - 68.1 ns
+   * - RUN at 0 through the clk_acq synchronizer and the reducer's run flop (rst_core_n alone)
+     - 68.1 ns, then 3 + 1 clk_acq edges
+     - 100.1 ns
+   * - rst_acq_n or rst_pix_n seen in clk_core, readout abort registered
+     - 3 clk_core edges
+     - 25.5 ns
+   * - FIFO sides and port flops
+     - asynchronous assertion
+     - 0
+
+A two-flop synchronizer counts three edges at worst because its input can change
+just after an edge. The third row needs 100.1 ns before the clk_acq side of the
+entry FIFO leaves reset, which comes at least two clk_acq edges (16 ns) after
+rst_core_n rises, so rst_core_n needs 84.1 ns. The required 272.3 ns leaves 172 ns
+of margin over the longest chain and gives the slowest clock (clk_cfg) 16 edges.
+
+When a reset is released, its domain leaves reset within four edges of its own
+clock (two or three through ``rdd_reset_sync``, one more for clk_cfg). From then
+its ports accept transfers.
+
+Clocks and crossings
+--------------------
+
+==========  ===========  ============  ==========  ===================================
+Clock       Frequency    Period        Setup unc.  Source
+==========  ===========  ============  ==========  ===================================
+clk_core    117.5 MHz    8.5106 ns     0.26 ns     hub
+clk_cfg     58.75 MHz    17.0213 ns    0.511 ns    clk_core divided by 2 at the chip,
+                                                   edge aligned
+clk_acq     125 MHz      8.000 ns      0.24 ns     front end, asynchronous
+clk_pix     74.25 MHz    13.468 ns     0.405 ns    renderer, asynchronous
+shift mode  25 MHz       40 ns         1.2 ns      tester, on every clock port
+==========  ===========  ============  ==========  ===================================
+
+Hold uncertainty is 0.05 ns on every clock. Timing is closed at the slow corner
+(1.08 V, 125 C) with 5% OCV, and hold also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Crossing
+     - Signals
+     - Scheme
+   * - clk_acq to clk_core
+     - pyramid and roll entries
+     - entry FIFO, 8 words, Gray pointers through two-flop synchronizers
+   * - clk_acq to clk_core
+     - word count of each channel (21 bits)
+     - Gray code through two-flop synchronizers; both sides cleared in the
+       start handshake, and clk_core holds 0 until the cleared count has passed
+   * - clk_core to clk_pix
+     - column records
+     - output FIFO, 16 x 37, Gray pointers through two-flop synchronizers
+   * - clk_cfg to clk_acq
+     - RUN, ROLL, start request
+     - two-flop synchronizers
+   * - clk_cfg to clk_acq
+     - ROLL_WIDTH
+     - captured when the synchronized RUN rises; Rr is then computed in clk_acq
+       by a serial divider before RUNNING is set
+   * - clk_acq to clk_cfg
+     - start acknowledge
+     - two-flop synchronizer
+   * - clk_cfg and clk_core
+     - command, toggles, status, counts, events
+     - timed as synchronous; events from clk_core travel as toggles or as
+       levels held for at least two clk_core cycles
+   * - reset ports
+     - each domain's reset
+     - ``rdd_reset_sync``: asynchronous assertion, release through two flops
+   * - rst_acq_n, rst_core_n to clk_cfg
+     - reset-ends-record
+     - two-flop synchronizer into clk_cfg
+   * - rst_acq_n, rst_pix_n to clk_core
+     - readout abort, FIFO sides
+     - reset synchronizers in clk_core
+
+Every asynchronous path is bounded by ``set_max_delay -ignore_clock_latency``
+of 8 ns (one clk_acq period) with ``set_false_path -hold``. Between clk_cfg and
+clk_core every path is timed, and ``clk_cfg`` is defined at its port as clk_core
+divided by 2.
+
+Clock regions and trunk plan
+----------------------------
+
+=========  ==========  ======================================  ==================================
+Gate       Clock       Holds                                   Enable
+=========  ==========  ======================================  ==================================
+ACQ        clk_acq     acquisition reducer, entry FIFO write   acquisition running, or start
+                       side                                    handshake
+PYRAMID    clk_core    pyramid writer, entry FIFO read side,   acquisition running, or entry FIFO
+                       bank write flops                        not empty, or writer busy
+ZOOM       clk_core    zoom mapper, reorder-buffer control,    readout active and (room for a
+                       column reducer                          full pass, or readout ending)
+OUTPUT     clk_core    output stage, output FIFO write side    ROLL, or readout active, or a
+                       and storage                             record pending
+=========  ==========  ======================================  ==================================
+
+Each gate is one ``sg13g2_slgcp_1`` inside ``rdd_clock_gate`` with SCE on
+``test_mode``, placed at a trunk tap. Each enable is a combination, through one
+gate level at most, of flops of the same clock on the ungated trunk. The ZOOM
+enable comes straight from the registered command state and the output FIFO's
+room flag, so the gate opens in the cycle after a command is accepted. Every
+transfer that leaves a gated region uses valid and ready, with valid qualified
+by the source region's enable, so a stopped stage never repeats a transfer.
+
+Ungated flops are the command and enable sources, synchronizers, reset
+synchronizers, the pyramid bank's shared address, enable and capture flops, and
+port registers that must capture while a region is stopped. At least 85% of the
+clk_core flops and of the clk_acq flops must be behind a gate.
+
+Trunk plan
+~~~~~~~~~~
+
+Each clock has one trunk of placed buffers from its port to fixed taps. The
+clock tree is built only below the taps. clk_core enters on the south edge
+between the read request and read data pins, runs north to an east-west spine
+below the pyramid bank, and taps PYRAMID (west), ZOOM (centre), OUTPUT (east),
+the pyramid bank through the 40 um corridor, the reorder buffer and the ungated
+control. clk_acq taps ACQ in the south-west. clk_pix serves the output FIFO read
+side in the south-east. clk_cfg serves the registers at the west edge with its
+insertion delay matched to clk_core's at the crossing flops.
+
+=====================================  =================  ============
+Sink                                   Planned arrival    Tolerance
+=====================================  =================  ============
+ACQ gate clock pin                     0.70 ns            0.15 ns
+PYRAMID gate clock pin                 0.70 ns            0.15 ns
+ZOOM gate clock pin                    0.70 ns            0.15 ns
+OUTPUT gate clock pin                  0.70 ns            0.15 ns
+SRAM clock pins (eight)                1.70 ns
+flops at the SRAM pins                 2.10 ns
+other clk_core and clk_acq flops       2.00 to 2.25 ns
+clk_cfg flops                          2.00 to 2.25 ns
+=====================================  =================  ============
+
+Arrivals are at the slow corner. The measured arrival of each gate must lie
+within 0.15 ns of its plan. The budgets are 2.7 ns of insertion delay and 0.6 ns
+of skew within each domain and between clk_core and clk_cfg at the crossing
+flops, where skew covers every sink, SRAM clock pins included. The SRAM clocks
+lead the flops at their pins by 0.4 ns, which helps the read and the SRAM input
+hold. They are planned at 1.70 ns rather than earlier so that the spread over all
+sinks is 2.25 - 1.70 = 0.55 ns, inside the 0.6 ns budget.
+
+========================================  ===========  =====================================
+Margin                                    Value        Derivation
+========================================  ===========  =====================================
+insertion delay                           0.45 ns      2.7 - 2.25
+skew, all sinks                           0.05 ns      0.6 - (2.25 - 1.70)
+gate enable path, logic and wire          5.9 ns       8.51 - 0.26 - (2.25 x 1.05 -
+                                                       0.70 x 0.95) - 0.48 clock to Q -
+                                                       0.15 gate setup
+512x64 read into capture flops            1.3 ns       8.51 + (2.10 x 0.95 - 1.70 x 1.05)
+                                                       - 0.26 - 0.3 setup - 6.56 x 1.05
+========================================  ===========  =====================================
+
+The gate enables lose about 1.7 ns against an ordinary flop-to-flop path because
+the gates sit early on the trunk. The SRAM read figure uses the kit's slow
+Liberty (6.42 to 6.56 ns), and wire on the read path comes out of its margin.
+
+Floorplan
+---------
+
+The outline is 2:1 with its long side south, sized so that the standard cells
+after scan replacement and the macros fill 52% of the core at global placement.
+It is fixed at RTL freeze.
+
+=========================  =====  =================  ============
+Macro                      Count  LEF size (um)      Area (um2)
+=========================  =====  =================  ============
+512x64, fine min/max/mean  4      784.48 x 191.34    600,410
+256x64, coarse min/max     1      784.48 x 118.78    93,181
+256x48, coarse mean        1      596.48 x 118.78    70,850
+64x64, reorder buffer      2      784.48 x 64.36     100,978
+total                      8                         865,418
+=========================  =====  =================  ============
+
+The standard-cell area is estimated at 0.6 mm2 after scan replacement, an
+estimate that the first synthesis replaces. The core is then
+(0.865 + 0.6) / 0.52 = 2.82 mm2, or about 2,374 x 1,187 um at 2:1, which is 314
+rows of 3.78 um. Macros take 30.7% of the core and cells 21.3%.
+
+============================  ====================================================================
+Area                          Contents
+============================  ====================================================================
+north-west bank,              row 1 at the north edge: minmax_lo and minmax_hi, pins facing south;
+about 1,610 x 630 um          a logic channel of about 100 um for their write and capture flops;
+                              row 2: mean_lo and mean_hi, flipped so their pins face the channel;
+                              row 3 after a 20 um halo: coarse_minmax and coarse_mean, pins facing
+                              south; a 40 um corridor between the lo and hi macros of rows 2 and 3
+east, above the read-data     rob_hi and rob_lo, unrotated, face to face across a channel of about
+pins, about 784 x 230 um      100 um, with routing room on both sides
+south-west                    acquisition reducer at its pins, entry FIFO
+below the bank                pyramid writer
+south centre                  zoom mapper at the read request pins
+centre-east                   column reducer, between the bank channel's east end and the reorder
+                              buffer
+south-east                    output stage at the column pins
+west edge, below the bank     registers, resets, test ports
+============================  ====================================================================
+
+The bank is 2 x 784.48 + 40 = 1,609 um wide and
+191.34 + 100 + 191.34 + 20 + 118.78 = 621.5 um tall before edge halos. The
+reorder pair is 784.48 x (2 x 64.36 + 100) = 784 x 229 um. The bank and the
+reorder pair together are wider than the core, so the pair sits below the
+bank's south edge in the east, and the column reducer uses the 764 um strip east
+of the bank. No macro is turned (R0 or MX only), so each macro's Metal4 supply
+bars cross the Metal5 straps above it.
+
+The bank channel holds about 1,174 write and capture flops. As scan flops they
+take about 74,500 um2, 48% of the channel's 100 x 1,569 um, which leaves room
+for their buffers.
+
+Pins
+~~~~
+
+The south edge carries 345 pins in four groups, west to east, LSB west. Each
+group is centred on the logic that registers it.
+
+=================  ====  ==================================================================
+Group              Pins  Order, west to east
+=================  ====  ==================================================================
+acquisition tap    132   ``clk_acq``, ``acq_valid``, ``acq_channel``, ``acq_data``
+read request       36    ``rd_req_valid``, ``rd_req_ready``, ``rd_req_addr``, ``rd_req_tag``
+read data          137   ``rd_rsp_valid``, ``rd_rsp_ready``, ``rd_rsp_tag``, ``rd_rsp_data``,
+                         ``clk_core``
+column output      40    ``col_valid``, ``col_ready``, ``col_data``, ``clk_pix``
+=================  ====  ==================================================================
+
+The west edge carries ``clk_cfg``, the AXI4-Lite ``cfg_*`` pins and ``cfg_irq``
+(100 pins), then ``rst_*_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out`` (22 pins), below the bank. The south edge gives 6.9 um a pin on
+average. Signals route on Metal2 to Metal5, and nothing is drawn above Metal5
+except the supply straps on TopMetal1.
+
+Power grid
+----------
+
+==========  ===========  ==============================================================
+Layer       Direction    Use
+==========  ===========  ==============================================================
+Metal1      horizontal   cell rails, 0.44 um, on every row boundary
+Metal5      horizontal   straps over each macro across its Metal4 supply bars, and straps
+                         across the core that spread current between TopMetal1 straps
+TopMetal1   vertical     straps at 75.6 um pitch, the block's supply pins
+TopMetal2   horizontal   none, the chip's layer
+==========  ===========  ==============================================================
+
+The macros' Metal4 supply bars do not all run the full height. VDD! covers only
+the lowest 38.8 um (the periphery), VDDARRAY! the part above 45.5 um, and VSS!
+the whole height. Each macro is therefore crossed by Metal5 straps in both
+bands, with VDDARRAY! joined to VDD. In flipped macros the periphery band lies at
+the top of the outline.
+
+Static IR drop must stay within 2.5% of the supply on each rail, fed from the
+TopMetal1 pins where the chip's TopMetal2 straps cross them. A uniform allowance
+of 100 mW over the core (an estimate, to be replaced by the sign-off power
+figure) puts about 17 uA on a Metal1 rail between TopMetal1 straps, and
+0.307 ohm/um over 75.6 um gives under 0.1 mV. The drop inside the block is
+therefore small, and most of the budget is left to the via stacks and to local
+peaks at the SRAMs. The chip's own drop to the block's pins adds to the block's.
+
+Test
+----
+
+Scan flops are ``sg13g2_sdfrbpq_1``. Chains stay within one clock domain.
+
+========  ==========
+Chain     Domain
+========  ==========
+0 to 3    clk_core
+4, 5      clk_acq
+6         clk_cfg
+7         clk_pix
+========  ==========
+
+The scan ports are declared in the RTL with outputs tied low, and the chains
+are stitched in the flow by placement. In shift mode every clock port carries
+40 ns, ``scan_en`` and ``test_mode`` are held at 1, every regional gate is open
+through SCE, and the tester holds every reset port high. In test mode each
+domain's reset comes straight from its port, past ``rdd_reset_sync``, so that
+shifting through the synchronizer's flops can't reset a chain. No chain ends on
+a synchronizer's first stage. Scan in and out are timed at 8 ns of the 40 ns
+period.
+
+Sizes and margins
+-----------------
+
+=========================================  =================  ======================================
+Item                                       Value              Derivation
+=========================================  =================  ======================================
+entry FIFO depth                           8                  at most 62.5 M entries/s against
+                                                              117.5 M pops/s, plus about 3 core
+                                                              cycles of pointer synchronization
+output FIFO depth                          16                 room flag for one pass of up to 8
+tags                                       64                 6-bit tag, one reorder word each
+input logic after ``rd_req_ready``         4.85 ns            8.51 - 3.4 - 0.26
+input logic after ``col_ready``            7.66 ns            13.468 - 5.4 - 0.405
+AXI input logic                            8.01 ns            17.02 - 8.5 - 0.511
+column sum width                           32 bits            255 x 2^24 < 2^32
+position width                             36.16              (2^24 + 2,048 x 2^24) < 2^36
+latency at step 1.0, B = 4                 13 cycles          budget 14
+reset length                               272.3 ns           longest chain 100.1 ns
+=========================================  =================  ======================================
