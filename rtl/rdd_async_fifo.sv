@@ -1,0 +1,135 @@
+module rdd_async_fifo #(
+  parameter int DEPTH = 8,
+  parameter int WIDTH = 8,
+  parameter int WRITES = 1
+) (
+  input  logic                           wr_clk,
+  input  logic                           wr_store_clk,
+  input  logic                           wr_rst_n,
+  input  logic [WRITES-1:0]              wr_valid,
+  input  logic [WRITES-1:0][WIDTH-1:0]   wr_data,
+  output logic [$clog2(DEPTH):0]         wr_free,
+  output logic                           wr_pending,
+
+  input  logic                           rd_clk,
+  input  logic                           rd_rst_n,
+  output logic                           rd_valid,
+  input  logic                           rd_ready,
+  output logic [WIDTH-1:0]               rd_data
+);
+
+  localparam int ADDR_BITS = $clog2(DEPTH);
+  localparam int PTR_BITS = ADDR_BITS + 1;
+
+  function automatic logic [PTR_BITS-1:0] to_gray(input logic [PTR_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] from_gray(input logic [PTR_BITS-1:0] gray);
+    logic [PTR_BITS-1:0] value;
+    for (int i = 0; i < PTR_BITS; i++) begin
+      value[i] = ^(gray >> i);
+    end
+    return value;
+  endfunction
+
+  logic [DEPTH-1:0][WIDTH-1:0] store_q;
+
+  // write side
+  logic [PTR_BITS-1:0] wr_ptr_q;
+  logic [PTR_BITS-1:0] wr_ptr_next;
+  logic [PTR_BITS-1:0] pub_ptr_q;
+  logic [PTR_BITS-1:0] pub_ptr_next;
+  logic [PTR_BITS-1:0] pub_gray_q;
+  logic [PTR_BITS-1:0] rd_gray_sync;
+  logic [PTR_BITS-1:0] rd_ptr_seen;
+  logic [PTR_BITS-1:0] write_count;
+  logic [WRITES-1:0]   write_lane;
+
+  rdd_sync #(
+    .WIDTH(PTR_BITS)
+  ) u_rd_ptr_sync (
+    .clk(wr_clk),
+    .rst_n(wr_rst_n),
+    .d(rd_gray_q),
+    .q(rd_gray_sync)
+  );
+
+  assign rd_ptr_seen = from_gray(rd_gray_sync);
+  assign wr_free = PTR_BITS'(DEPTH) - (wr_ptr_q - rd_ptr_seen);
+  assign wr_pending = pub_ptr_q != wr_ptr_q;
+
+  // lanes beyond the free space are dropped
+  always_comb begin
+    write_count = '0;
+    for (int lane = 0; lane < WRITES; lane++) begin
+      write_lane[lane] = wr_valid[lane] && (PTR_BITS'(lane) < wr_free);
+      write_count = write_count + PTR_BITS'(write_lane[lane]);
+    end
+  end
+
+  assign wr_ptr_next = wr_ptr_q + write_count;
+
+  // the pointer seen by the read side steps by one a cycle, so it stays a Gray sequence
+  assign pub_ptr_next = (pub_ptr_q != wr_ptr_next) ? pub_ptr_q + 1'b1 : pub_ptr_q;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_ptr_q <= '0;
+      pub_ptr_q <= '0;
+      pub_gray_q <= '0;
+    end else begin
+      wr_ptr_q <= wr_ptr_next;
+      pub_ptr_q <= pub_ptr_next;
+      pub_gray_q <= to_gray(pub_ptr_next);
+    end
+  end
+
+  // storage
+  always_ff @(posedge wr_store_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      store_q <= '0;
+    end else begin
+      for (int lane = 0; lane < WRITES; lane++) begin
+        if (write_lane[lane]) begin
+          store_q[ADDR_BITS'(wr_ptr_q + PTR_BITS'(lane))] <= wr_data[lane];
+        end
+      end
+    end
+  end
+
+  // read side
+  logic [PTR_BITS-1:0] rd_ptr_q;
+  logic [PTR_BITS-1:0] rd_ptr_next;
+  logic [PTR_BITS-1:0] rd_gray_q;
+  logic [PTR_BITS-1:0] rd_gray_next;
+  logic [PTR_BITS-1:0] pub_gray_sync;
+  logic                empty_q;
+
+  rdd_sync #(
+    .WIDTH(PTR_BITS)
+  ) u_wr_ptr_sync (
+    .clk(rd_clk),
+    .rst_n(rd_rst_n),
+    .d(pub_gray_q),
+    .q(pub_gray_sync)
+  );
+
+  assign rd_valid = !empty_q;
+  assign rd_data = store_q[rd_ptr_q[ADDR_BITS-1:0]];
+  assign rd_ptr_next = rd_ptr_q + PTR_BITS'(rd_valid && rd_ready);
+  assign rd_gray_next = to_gray(rd_ptr_next);
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_ptr_q <= '0;
+      rd_gray_q <= '0;
+      empty_q <= 1'b1;
+    end else begin
+      rd_ptr_q <= rd_ptr_next;
+      rd_gray_q <= rd_gray_next;
+      empty_q <= rd_gray_next == pub_gray_sync;
+    end
+  end
+
+endmodule

@@ -1,0 +1,157 @@
+module rdd_output #(
+  parameter int BOUNDARIES_PER_WORD = 4
+) (
+  input  logic                                 clk_core,
+  input  logic                                 clk_output,
+  input  logic                                 clk_pix,
+  input  logic                                 rst_n,
+  input  logic                                 rst_fifo_core_n,
+  input  logic                                 rst_fifo_pix_n,
+
+  input  logic [BOUNDARIES_PER_WORD-1:0]       rec_valid,
+  input  logic [BOUNDARIES_PER_WORD-1:0][36:0] rec_data,
+  output logic                                 rec_ready,
+  output logic                                 out_room,
+  output logic                                 out_pending,
+
+  input  logic                                 roll_core,
+  input  logic                                 roll_valid,
+  input  logic [36:0]                          roll_data,
+  input  logic                                 overrun_clear_toggle,
+  input  logic                                 cfg_in_reset,
+  output logic [15:0]                          roll_overruns,
+  output logic                                 roll_overrun_event,
+
+  output logic                                 col_valid,
+  input  logic                                 col_ready,
+  output logic [36:0]                          col_data
+);
+
+  localparam int B = BOUNDARIES_PER_WORD;
+
+  // record stage: valid bits ungated, records behind the output gate
+  logic [B-1:0]       stage_valid_q;
+  logic [B-1:0][36:0] stage_data_q;
+  logic               rec_take;
+  logic               roll_take;
+  logic               roll_drop;
+  logic               room_one_q;
+
+  assign rec_take = (|rec_valid) && rec_ready;
+  assign roll_take = roll_valid && roll_core && room_one_q && !rec_take;
+  assign roll_drop = roll_valid && roll_core && !roll_take;
+
+  always_ff @(posedge clk_core or negedge rst_fifo_core_n) begin
+    if (!rst_fifo_core_n) begin
+      stage_valid_q <= '0;
+    end else if (rec_take) begin
+      stage_valid_q <= rec_valid;
+    end else begin
+      stage_valid_q <= B'(roll_take);
+    end
+  end
+
+  always_ff @(posedge clk_output or negedge rst_fifo_core_n) begin
+    if (!rst_fifo_core_n) begin
+      stage_data_q <= '0;
+    end else if (rec_take) begin
+      stage_data_q <= rec_data;
+    end else if (roll_take) begin
+      stage_data_q[0] <= roll_data;
+    end
+  end
+
+  // output FIFO, several writes a cycle into its storage
+  logic [4:0]  free;
+  logic        fifo_pending;
+  logic        fifo_valid;
+  logic        fifo_ready;
+  logic [36:0] fifo_data;
+
+  rdd_async_fifo #(
+    .DEPTH(16),
+    .WIDTH(37),
+    .WRITES(B)
+  ) u_fifo (
+    .wr_clk(clk_core),
+    .wr_store_clk(clk_output),
+    .wr_rst_n(rst_fifo_core_n),
+    .wr_valid(stage_valid_q),
+    .wr_data(stage_data_q),
+    .wr_free(free),
+    .wr_pending(fifo_pending),
+    .rd_clk(clk_pix),
+    .rd_rst_n(rst_fifo_pix_n),
+    .rd_valid(fifo_valid),
+    .rd_ready(fifo_ready),
+    .rd_data(fifo_data)
+  );
+
+  // room flags count the records already in the stage and those taken this cycle
+  logic [3:0] stage_count;
+  logic [3:0] taken_count;
+  logic [5:0] room_after;
+
+  always_comb begin
+    stage_count = '0;
+    taken_count = '0;
+    for (int lane = 0; lane < B; lane++) begin
+      stage_count = stage_count + 4'(stage_valid_q[lane]);
+      taken_count = taken_count + 4'(rec_take && rec_valid[lane]);
+    end
+    taken_count = taken_count + 4'(roll_take);
+    room_after = 6'(free) - 6'(stage_count) - 6'(taken_count);
+  end
+
+  always_ff @(posedge clk_core or negedge rst_fifo_core_n) begin
+    if (!rst_fifo_core_n) begin
+      rec_ready <= 1'b0;
+      room_one_q <= 1'b0;
+      out_pending <= 1'b0;
+    end else begin
+      rec_ready <= !room_after[5] && (room_after >= 6'(B));
+      room_one_q <= !room_after[5] && (room_after != 0);
+      out_pending <= rec_take || roll_take || fifo_pending || (|stage_valid_q);
+    end
+  end
+
+  assign out_room = rec_ready;
+
+  // roll overruns, cleared by any write of the register
+  logic       clear_seen_q;
+  logic [1:0] overrun_hold_q;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      roll_overruns <= '0;
+      clear_seen_q <= 1'b0;
+      overrun_hold_q <= '0;
+    end else begin
+      clear_seen_q <= overrun_clear_toggle;
+      if (cfg_in_reset || (overrun_clear_toggle != clear_seen_q)) begin
+        roll_overruns <= '0;
+      end else if (roll_drop && (roll_overruns != 16'hffff)) begin
+        roll_overruns <= roll_overruns + 1'b1;
+      end
+      overrun_hold_q <= {overrun_hold_q[0], roll_drop};
+    end
+  end
+
+  assign roll_overrun_event = |overrun_hold_q;
+
+  // column port
+  assign fifo_ready = !col_valid || col_ready;
+
+  always_ff @(posedge clk_pix or negedge rst_fifo_pix_n) begin
+    if (!rst_fifo_pix_n) begin
+      col_valid <= 1'b0;
+      col_data <= '0;
+    end else if (fifo_ready) begin
+      col_valid <= fifo_valid;
+      if (fifo_valid) begin
+        col_data <= fifo_data;
+      end
+    end
+  end
+
+endmodule
