@@ -1,0 +1,59 @@
+module rdd_reciprocal (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic [24:0] divisor,
+  output logic [32:0] reciprocal,
+  output logic [16:0] reciprocal_small,
+  output logic        ready
+);
+
+  // ceil(2^32 / n) is floor((2^32 - 1) / n) + 1, so the dividend is all ones
+  logic [24:0] divisor_q;
+  logic [24:0] remainder_q;
+  logic [5:0]  count_q;
+  logic        busy_q;
+  logic [25:0] shifted;
+  logic [25:0] difference;
+
+  assign shifted = {remainder_q, 1'b1};
+  assign difference = shifted - {1'b0, divisor_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor_q <= '0;
+      remainder_q <= '0;
+      count_q <= '0;
+      busy_q <= 1'b0;
+      ready <= 1'b0;
+      reciprocal <= '0;
+      reciprocal_small <= '0;
+    end else if (start) begin
+      divisor_q <= divisor;
+      remainder_q <= '0;
+      count_q <= '0;
+      busy_q <= 1'b1;
+      ready <= 1'b0;
+      reciprocal <= '0;
+    end else if (busy_q) begin
+      count_q <= count_q + 1'b1;
+      if (count_q < 6'd32) begin
+        if (!difference[25]) begin
+          remainder_q <= difference[24:0];
+          reciprocal <= {reciprocal[31:0], 1'b1};
+        end else begin
+          remainder_q <= shifted[24:0];
+          reciprocal <= {reciprocal[31:0], 1'b0};
+        end
+      end else if (count_q == 6'd32) begin
+        reciprocal <= reciprocal + 1'b1;
+      end else begin
+        // ceil(2^16 / n) equals ceil(ceil(2^32 / n) / 2^16)
+        reciprocal_small <= reciprocal[32:16] + 17'(reciprocal[15:0] != 16'd0);
+        busy_q <= 1'b0;
+        ready <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,344 @@
+module rdd_zoom_mapper #(
+  parameter int BOUNDARIES_PER_WORD = 4
+) (
+  input  logic                                          clk_core,
+  input  logic                                          clk_zoom,
+  input  logic                                          rst_n,
+  input  logic                                          zoom_en,
+  input  logic                                          rdo_start,
+  input  logic                                          rdo_run,
+  input  logic                                          rdo_ending,
+
+  input  logic [1:0]                                    snap_channel,
+  input  logic [39:0]                                   snap_start,
+  input  logic [39:0]                                   snap_step,
+  input  logic [11:0]                                   snap_columns,
+  input  logic [20:0]                                   snap_words,
+  input  logic [10:0]                                   snap_fine,
+  input  logic [6:0]                                    snap_level1,
+  input  logic [2:0]                                    snap_level2,
+  input  logic [5:0]                                    snap_raw_base,
+
+  output logic                                          rd_req_valid,
+  input  logic                                          rd_req_ready,
+  output logic [27:0]                                   rd_req_addr,
+  output logic [5:0]                                    rd_req_tag,
+
+  output logic                                          pyr_rd_valid,
+  input  logic                                          pyr_rd_ready,
+  output logic [1:0]                                    pyr_rd_level,
+  output logic [1:0]                                    pyr_rd_channel,
+  output logic [9:0]                                    pyr_rd_index,
+  input  logic                                          pyr_rsp_valid,
+  input  logic [7:0]                                    pyr_rsp_min,
+  input  logic [7:0]                                    pyr_rsp_max,
+  input  logic [15:0]                                   pyr_rsp_mean,
+
+  output logic                                          item_valid,
+  output logic                                          item_pyramid,
+  output logic [1:0]                                    item_level,
+  output logic                                          item_new_word,
+  output logic [3:0]                                    item_first,
+  output logic [3:0]                                    item_last,
+  output logic [$clog2(BOUNDARIES_PER_WORD+1)-1:0]      item_count,
+  output logic [BOUNDARIES_PER_WORD-1:0][3:0]           item_end,
+  output logic [BOUNDARIES_PER_WORD-1:0]                item_wide,
+  output logic                                          item_final,
+  input  logic                                          item_take,
+
+  output logic                                          entry_valid,
+  output logic [7:0]                                    entry_min,
+  output logic [7:0]                                    entry_max,
+  output logic [15:0]                                   entry_mean,
+  input  logic                                          entry_take,
+  input  logic                                          word_take,
+
+  output logic                                          map_ready,
+  output logic                                          map_empty,
+  output logic                                          rd_req_fire,
+  output logic                                          pyr_inflight
+);
+
+  localparam int B = BOUNDARIES_PER_WORD;
+  localparam int COUNT_BITS = $clog2(B + 1);
+  localparam int ITEM_BITS = 1 + 2 + 1 + 4 + 4 + COUNT_BITS + 4 * B + B + 1;
+  localparam int QUEUE_DEPTH = 5;
+  localparam int ENTRY_DEPTH = 5;
+
+  // setup: step multiples, first column end, level of each width
+  logic [3:0]           setup_count_q;
+  logic [43:0]          multiple_sum_q;
+  logic [B:1][43:0]     step_multiple_q;
+  logic [1:0]           level_narrow_q;
+  logic [1:0]           level_wide_q;
+  logic [43:0]          multiple_next;
+  logic [23:0]          width;
+  logic                 walker_load;
+  logic                 walker_prime;
+
+  assign multiple_next = multiple_sum_q + {4'd0, snap_step};
+  assign width = snap_step[39:16];
+  assign walker_load = setup_count_q == 4'(B + 1);
+  assign walker_prime = setup_count_q == 4'(B + 2);
+
+  always_ff @(posedge clk_zoom or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_count_q <= '0;
+      multiple_sum_q <= '0;
+      step_multiple_q <= '0;
+      level_narrow_q <= '0;
+      level_wide_q <= '0;
+      map_ready <= 1'b0;
+    end else if (rdo_start) begin
+      setup_count_q <= 4'd1;
+      multiple_sum_q <= '0;
+      map_ready <= 1'b0;
+    end else if (setup_count_q != 4'd0) begin
+      if (setup_count_q <= 4'(B)) begin
+        multiple_sum_q <= multiple_next;
+        step_multiple_q <= {multiple_next, step_multiple_q[B:2]};
+      end
+      if (walker_prime) begin
+        setup_count_q <= '0;
+        map_ready <= 1'b1;
+      end else begin
+        setup_count_q <= setup_count_q + 4'd1;
+      end
+      level_narrow_q <= (width >= 24'h400000) ? 2'd3 : (width >= 24'h040000) ? 2'd2
+                        : (width >= 24'h004000) ? 2'd1 : 2'd0;
+      level_wide_q <= (width >= 24'h3fffff) ? 2'd3 : (width >= 24'h03ffff) ? 2'd2
+                      : (width >= 24'h003fff) ? 2'd1 : 2'd0;
+    end
+  end
+
+  // two walkers over the same item sequence: one issues reads, one feeds the reducer
+  logic                  request_valid;
+  logic                  request_pyramid;
+  logic [19:0]           request_word;
+  logic                  request_new_word;
+  logic                  request_take;
+  logic                  pass_valid;
+  logic                  pass_pyramid;
+  logic [1:0]            pass_level;
+  logic [9:0]            pass_block;
+  logic                  pass_new_word;
+  logic [3:0]            pass_first;
+  logic [3:0]            pass_last;
+  logic [COUNT_BITS-1:0] pass_count;
+  logic [B-1:0][3:0]     pass_end;
+  logic [B-1:0]          pass_wide;
+  logic                  pass_final;
+  logic                  pass_take;
+  logic                  walk;
+
+  assign walk = rdo_run;
+
+  rdd_column_walker #(
+    .BOUNDARIES_PER_WORD(B)
+  ) u_request_walker (
+    .clk(clk_zoom),
+    .rst_n(rst_n),
+    .clear(rdo_start),
+    .load(walker_load),
+    .prime(walker_prime),
+    .run(walk),
+    .start_position(snap_start),
+    .step_multiple(step_multiple_q),
+    .step_odd(snap_step[16]),
+    .columns(snap_columns),
+    .sample_limit({snap_words, 4'd0}),
+    .fine_published(snap_fine),
+    .level1_published(snap_level1),
+    .level2_published(snap_level2),
+    .level_narrow(level_narrow_q),
+    .level_wide(level_wide_q),
+    .take(request_take),
+    .pass_valid(request_valid),
+    .pass_pyramid(request_pyramid),
+    .pass_level(),
+    .pass_block(),
+    .pass_word(request_word),
+    .pass_new_word(request_new_word),
+    .pass_first(),
+    .pass_last(),
+    .pass_count(),
+    .pass_end(),
+    .pass_wide(),
+    .pass_final(),
+    .finished(),
+    .empty()
+  );
+
+  rdd_column_walker #(
+    .BOUNDARIES_PER_WORD(B)
+  ) u_item_walker (
+    .clk(clk_zoom),
+    .rst_n(rst_n),
+    .clear(rdo_start),
+    .load(walker_load),
+    .prime(walker_prime),
+    .run(walk),
+    .start_position(snap_start),
+    .step_multiple(step_multiple_q),
+    .step_odd(snap_step[16]),
+    .columns(snap_columns),
+    .sample_limit({snap_words, 4'd0}),
+    .fine_published(snap_fine),
+    .level1_published(snap_level1),
+    .level2_published(snap_level2),
+    .level_narrow(level_narrow_q),
+    .level_wide(level_wide_q),
+    .take(pass_take),
+    .pass_valid(pass_valid),
+    .pass_pyramid(pass_pyramid),
+    .pass_level(pass_level),
+    .pass_block(pass_block),
+    .pass_word(),
+    .pass_new_word(pass_new_word),
+    .pass_first(pass_first),
+    .pass_last(pass_last),
+    .pass_count(pass_count),
+    .pass_end(pass_end),
+    .pass_wide(pass_wide),
+    .pass_final(pass_final),
+    .finished(),
+    .empty(map_empty)
+  );
+
+  // raw reads, tags in order, one tag per unconsumed word
+  logic [5:0] tag_q;
+  logic [6:0] tags_used_q;
+  logic       request_load;
+
+  assign request_load = request_valid && !request_pyramid && request_new_word
+                        && (tags_used_q != 7'd64) && zoom_en && !rdo_ending
+                        && (!rd_req_valid || rd_req_ready);
+  assign request_take = request_load || (request_valid && (request_pyramid || !request_new_word));
+
+  always_ff @(posedge clk_zoom or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_q <= '0;
+      tags_used_q <= '0;
+    end else if (rdo_start) begin
+      tag_q <= '0;
+      tags_used_q <= '0;
+    end else begin
+      tag_q <= tag_q + 6'(request_load);
+      tags_used_q <= tags_used_q + 7'(request_load) - 7'(word_take);
+    end
+  end
+
+  // request port register, ungated; the hub's ready goes straight into its advance
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_req_valid <= 1'b0;
+      rd_req_addr <= '0;
+      rd_req_tag <= '0;
+    end else if (request_load) begin
+      rd_req_valid <= 1'b1;
+      rd_req_addr <= {snap_raw_base, snap_channel, request_word};
+      rd_req_tag <= tag_q;
+    end else if (rd_req_ready) begin
+      rd_req_valid <= 1'b0;
+    end
+  end
+
+  assign rd_req_fire = rd_req_valid && rd_req_ready;
+
+  // item queue
+  logic [QUEUE_DEPTH-1:0][ITEM_BITS-1:0] queue_q;
+  logic [2:0]                            queue_head_q;
+  logic [2:0]                            queue_tail_q;
+  logic [2:0]                            queue_count_q;
+  logic [ITEM_BITS-1:0]                  queue_in;
+  logic                                  queue_space;
+  logic                                  queue_push;
+  logic                                  queue_pop;
+
+  assign queue_in = {pass_pyramid, pass_level, pass_new_word, pass_first, pass_last,
+                     pass_count, pass_end, pass_wide, pass_final};
+  assign queue_space = queue_count_q != 3'(QUEUE_DEPTH);
+  assign item_valid = queue_count_q != 3'd0;
+  assign {item_pyramid, item_level, item_new_word, item_first, item_last,
+          item_count, item_end, item_wide, item_final} = queue_q[queue_head_q];
+  assign queue_pop = item_take && item_valid;
+
+  // pyramid reads, each with an entry slot reserved for its data
+  logic [2:0] entry_reserved_q;
+  logic       pyramid_issue;
+
+  assign pyr_rd_valid = pass_valid && pass_pyramid && queue_space && zoom_en && !rdo_ending
+                        && (entry_reserved_q != 3'(ENTRY_DEPTH));
+  assign pyr_rd_level = pass_level;
+  assign pyr_rd_channel = snap_channel;
+  assign pyr_rd_index = pass_block;
+  assign pyramid_issue = pyr_rd_valid && pyr_rd_ready;
+  assign queue_push = pass_valid && queue_space && (!pass_pyramid || pyramid_issue);
+  assign pass_take = queue_push;
+
+  always_ff @(posedge clk_zoom or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_q <= '0;
+      queue_head_q <= '0;
+      queue_tail_q <= '0;
+      queue_count_q <= '0;
+      entry_reserved_q <= '0;
+    end else if (rdo_start) begin
+      queue_head_q <= '0;
+      queue_tail_q <= '0;
+      queue_count_q <= '0;
+      entry_reserved_q <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_q[queue_tail_q] <= queue_in;
+        queue_tail_q <= (queue_tail_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_tail_q + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_head_q <= (queue_head_q == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_head_q + 3'd1;
+      end
+      queue_count_q <= queue_count_q + 3'(queue_push) - 3'(queue_pop);
+      entry_reserved_q <= entry_reserved_q + 3'(pyramid_issue) - 3'(entry_take && entry_valid);
+    end
+  end
+
+  // pyramid entries land here even while the zoom region is stopped
+  logic [ENTRY_DEPTH-1:0][31:0] entry_q;
+  logic [2:0]                   entry_head_q;
+  logic [2:0]                   entry_tail_q;
+  logic [2:0]                   entry_count_q;
+  logic                         entry_pop;
+  logic [1:0]                   issue_age_q;
+
+  assign entry_pop = entry_take && entry_valid && zoom_en;
+  assign entry_valid = entry_count_q != 3'd0;
+  assign {entry_mean, entry_max, entry_min} = entry_q[entry_head_q];
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_q <= '0;
+      entry_head_q <= '0;
+      entry_tail_q <= '0;
+      entry_count_q <= '0;
+      issue_age_q <= '0;
+    end else begin
+      issue_age_q <= {issue_age_q[0], pyramid_issue};
+      if (rdo_start) begin
+        entry_head_q <= '0;
+        entry_tail_q <= '0;
+        entry_count_q <= '0;
+      end else begin
+        if (pyr_rsp_valid) begin
+          entry_q[entry_tail_q] <= {pyr_rsp_mean, pyr_rsp_max, pyr_rsp_min};
+          entry_tail_q <= (entry_tail_q == 3'(ENTRY_DEPTH - 1)) ? 3'd0 : entry_tail_q + 3'd1;
+        end
+        if (entry_pop) begin
+          entry_head_q <= (entry_head_q == 3'(ENTRY_DEPTH - 1)) ? 3'd0 : entry_head_q + 3'd1;
+        end
+        entry_count_q <= entry_count_q + 3'(pyr_rsp_valid) - 3'(entry_pop);
+      end
+    end
+  end
+
+  assign pyr_inflight = (|issue_age_q) || pyr_rsp_valid;
+
+endmodule
