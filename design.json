@@ -36,12 +36,33 @@
   ],
   "bench": {
     "top": "tipton_rdd_tb",
-    "files": ["model/rdd_model_pkg.sv", "tb/tipton_rdd_tb.sv"],
+    "files": [
+      "model/rdd_model_pkg.sv",
+      "tb/rdd_bench_pkg.sv",
+      "tb/rdd_bench_if.sv",
+      "tb/rdd_hub.sv",
+      "tb/rdd_column_sink.sv",
+      "tb/rdd_front_end.sv",
+      "tb/rdd_cfg_master.sv",
+      "tb/rdd_bench.sv",
+      "tb/tipton_rdd_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reorder",
+      "+test=roll_overrun",
+      "+test=filling",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=modes",
+      "+test=registers",
+      "+test=narrow",
+      "+test=reorder +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rdd_model_pkg.sv",
