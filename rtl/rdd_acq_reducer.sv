@@ -26,7 +26,7 @@ module rdd_acq_reducer (
     RUN
   } acq_state_t;
 
-  localparam int SETUP_STEPS = 30;
+  localparam int SETUP_STEPS = 31;
 
   // settings crossing from clk_cfg
   logic run_sync;
@@ -47,6 +47,7 @@ module rdd_acq_reducer (
   logic [3:0] drain_q;
   logic       setup_start;
   logic       divide_step;
+  logic       triple_step;
 
   always_ff @(posedge clk_acq or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,7 +93,8 @@ module rdd_acq_reducer (
   end
 
   assign setup_start = (state_q == SETUP) && (step_q == 5'd0) && acq_en;
-  assign divide_step = (state_q == SETUP) && (step_q != 5'd0) && (step_q != 5'(SETUP_STEPS));
+  assign divide_step = (state_q == SETUP) && (step_q != 5'd0) && (step_q < 5'(SETUP_STEPS - 1));
+  assign triple_step = (state_q == SETUP) && (step_q == 5'(SETUP_STEPS - 1));
 
   // roll width and reciprocal
   logic [15:0] width_q;
@@ -100,6 +102,7 @@ module rdd_acq_reducer (
   logic [28:0] dividend_q;
   logic [15:0] remainder_q;
   logic [27:0] reciprocal_q;
+  logic [29:0] triple_q;
   logic [16:0] remainder_shift;
   logic        quotient_bit;
 
@@ -114,6 +117,7 @@ module rdd_acq_reducer (
       dividend_q <= '0;
       remainder_q <= '0;
       reciprocal_q <= '0;
+      triple_q <= '0;
     end else if (setup_start) begin
       width_q <= roll_width;
       roll_last_q <= roll_width - 1'b1;
@@ -124,6 +128,8 @@ module rdd_acq_reducer (
       dividend_q <= {dividend_q[27:0], 1'b0};
       remainder_q <= quotient_bit ? 16'(remainder_shift - {1'b0, width_q}) : remainder_shift[15:0];
       reciprocal_q <= {reciprocal_q[26:0], quotient_bit};
+    end else if (triple_step) begin
+      triple_q <= 30'(reciprocal_q) + {1'b0, reciprocal_q, 1'b0};
     end
   end
 
@@ -226,7 +232,55 @@ module rdd_acq_reducer (
     end
   end
 
-  // word sum times the roll reciprocal
+  // word sum times the roll reciprocal, two bits of the sum at a time with 3 Rr
+  // prepared during the start, in two halves
+  function automatic logic [29:0] multiple(input logic [1:0] digit, input logic [27:0] single,
+                                           input logic [29:0] triple);
+    case (digit)
+      2'd1: return 30'(single);
+      2'd2: return {1'b0, single, 1'b0};
+      2'd3: return triple;
+      default: return '0;
+    endcase
+  endfunction
+
+  logic        partial_valid_q;
+  logic [1:0]  partial_channel_q;
+  logic [7:0]  partial_min_q;
+  logic [7:0]  partial_max_q;
+  logic [11:0] partial_sum_q;
+  logic [33:0] partial_low_q;
+  logic [33:0] partial_high_q;
+  logic [33:0] low;
+  logic [33:0] high;
+
+  assign low = 34'(multiple(word_sum_q[1:0], reciprocal_q, triple_q))
+               + {2'b00, multiple(word_sum_q[3:2], reciprocal_q, triple_q), 2'b00}
+               + {multiple(word_sum_q[5:4], reciprocal_q, triple_q), 4'b0000};
+  assign high = 34'(multiple(word_sum_q[7:6], reciprocal_q, triple_q))
+                + {2'b00, multiple(word_sum_q[9:8], reciprocal_q, triple_q), 2'b00}
+                + {multiple(word_sum_q[11:10], reciprocal_q, triple_q), 4'b0000};
+
+  always_ff @(posedge clk_reduce or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid_q <= 1'b0;
+      partial_channel_q <= '0;
+      partial_min_q <= '0;
+      partial_max_q <= '0;
+      partial_sum_q <= '0;
+      partial_low_q <= '0;
+      partial_high_q <= '0;
+    end else begin
+      partial_valid_q <= word_valid_q && !setup_start;
+      partial_channel_q <= word_channel_q;
+      partial_min_q <= word_min_q;
+      partial_max_q <= word_max_q;
+      partial_sum_q <= word_sum_q;
+      partial_low_q <= low;
+      partial_high_q <= high;
+    end
+  end
+
   logic        scaled_valid_q;
   logic [1:0]  scaled_channel_q;
   logic [7:0]  scaled_min_q;
@@ -243,29 +297,47 @@ module rdd_acq_reducer (
       scaled_sum_q <= '0;
       scaled_product_q <= '0;
     end else begin
-      scaled_valid_q <= word_valid_q && !setup_start;
-      scaled_channel_q <= word_channel_q;
-      scaled_min_q <= word_min_q;
-      scaled_max_q <= word_max_q;
-      scaled_sum_q <= word_sum_q;
-      scaled_product_q <= 40'(word_sum_q) * 40'(reciprocal_q);
+      scaled_valid_q <= partial_valid_q && !setup_start;
+      scaled_channel_q <= partial_channel_q;
+      scaled_min_q <= partial_min_q;
+      scaled_max_q <= partial_max_q;
+      scaled_sum_q <= partial_sum_q;
+      scaled_product_q <= 40'(partial_low_q) + {partial_high_q, 6'd0};
     end
   end
 
   // per-channel accumulation
-  logic [3:0][20:0] word_count_q;
-  logic [3:0][7:0]  fine_min_q;
-  logic [3:0][7:0]  fine_max_q;
-  logic [3:0][21:0] fine_sum_q;
-  logic [3:0][15:0] roll_count_q;
-  logic [3:0][10:0] roll_column_q;
-  logic [3:0][7:0]  roll_min_q;
-  logic [3:0][7:0]  roll_max_q;
-  logic [3:0][39:0] roll_product_q;
+  typedef struct packed {
+    logic [20:0] count;
+    logic [7:0]  fine_min;
+    logic [7:0]  fine_max;
+    logic [21:0] fine_sum;
+    logic [15:0] roll_count;
+    logic [10:0] roll_column;
+    logic [7:0]  roll_min;
+    logic [7:0]  roll_max;
+    logic [39:0] roll_product;
+  } channel_state_t;
+
+  localparam channel_state_t CLEARED = '{
+    count: '0,
+    fine_min: '1,
+    fine_max: '0,
+    fine_sum: '0,
+    roll_count: '0,
+    roll_column: '0,
+    roll_min: '1,
+    roll_max: '0,
+    roll_product: '0
+  };
+
+  // the state of the word's channel is selected a cycle ahead, so that no channel
+  // multiplexer sits in the accumulation loop
+  channel_state_t [3:0] channel_q;
+  channel_state_t       current_q;
+  channel_state_t       updated;
 
   logic [1:0]  channel;
-  logic [20:0] count;
-  logic [20:0] count_next;
   logic        fine_full;
   logic        fine_last;
   logic        roll_last;
@@ -277,66 +349,63 @@ module rdd_acq_reducer (
   logic [39:0] roll_product;
 
   assign channel = scaled_channel_q;
-  assign count = word_count_q[channel];
-  assign fine_full = count[20];
-  assign fine_last = (count[9:0] == 10'h3ff) && !fine_full;
-  assign count_next = fine_full ? count : count + 1'b1;
-  assign roll_last = roll_count_q[channel] == roll_last_q;
-  assign fine_min = (scaled_min_q < fine_min_q[channel]) ? scaled_min_q : fine_min_q[channel];
-  assign fine_max = (scaled_max_q > fine_max_q[channel]) ? scaled_max_q : fine_max_q[channel];
-  assign fine_sum = fine_sum_q[channel] + 22'(scaled_sum_q);
-  assign roll_min = (scaled_min_q < roll_min_q[channel]) ? scaled_min_q : roll_min_q[channel];
-  assign roll_max = (scaled_max_q > roll_max_q[channel]) ? scaled_max_q : roll_max_q[channel];
-  assign roll_product = roll_product_q[channel] + scaled_product_q;
+  assign fine_full = current_q.count[20];
+  assign fine_last = (current_q.count[9:0] == 10'h3ff) && !fine_full;
+  assign roll_last = current_q.roll_count == roll_last_q;
+  assign fine_min = (scaled_min_q < current_q.fine_min) ? scaled_min_q : current_q.fine_min;
+  assign fine_max = (scaled_max_q > current_q.fine_max) ? scaled_max_q : current_q.fine_max;
+  assign fine_sum = current_q.fine_sum + 22'(scaled_sum_q);
+  assign roll_min = (scaled_min_q < current_q.roll_min) ? scaled_min_q : current_q.roll_min;
+  assign roll_max = (scaled_max_q > current_q.roll_max) ? scaled_max_q : current_q.roll_max;
+  assign roll_product = current_q.roll_product + scaled_product_q;
+
+  always_comb begin
+    updated = current_q;
+    updated.count = fine_full ? current_q.count : current_q.count + 1'b1;
+
+    if (fine_last) begin
+      updated.fine_min = '1;
+      updated.fine_max = '0;
+      updated.fine_sum = '0;
+    end else if (!fine_full) begin
+      updated.fine_min = fine_min;
+      updated.fine_max = fine_max;
+      updated.fine_sum = fine_sum;
+    end
+
+    if (roll_last) begin
+      updated.roll_count = '0;
+      updated.roll_column = current_q.roll_column + 1'b1;
+      updated.roll_min = '1;
+      updated.roll_max = '0;
+      updated.roll_product = '0;
+    end else begin
+      updated.roll_count = current_q.roll_count + 1'b1;
+      updated.roll_min = roll_min;
+      updated.roll_max = roll_max;
+      updated.roll_product = roll_product;
+    end
+  end
 
   always_ff @(posedge clk_reduce or negedge rst_n) begin
     if (!rst_n) begin
-      word_count_q <= '0;
+      channel_q <= {4{CLEARED}};
+      current_q <= CLEARED;
       word_count_gray <= '0;
-      fine_min_q <= '1;
-      fine_max_q <= '0;
-      fine_sum_q <= '0;
-      roll_count_q <= '0;
-      roll_column_q <= '0;
-      roll_min_q <= '1;
-      roll_max_q <= '0;
-      roll_product_q <= '0;
     end else if (setup_start) begin
-      word_count_q <= '0;
+      channel_q <= {4{CLEARED}};
+      current_q <= CLEARED;
       word_count_gray <= '0;
-      fine_min_q <= '1;
-      fine_max_q <= '0;
-      fine_sum_q <= '0;
-      roll_count_q <= '0;
-      roll_column_q <= '0;
-      roll_min_q <= '1;
-      roll_max_q <= '0;
-      roll_product_q <= '0;
-    end else if (scaled_valid_q) begin
-      word_count_q[channel] <= count_next;
-      word_count_gray[channel] <= count_next ^ (count_next >> 1);
-
-      if (fine_last) begin
-        fine_min_q[channel] <= '1;
-        fine_max_q[channel] <= '0;
-        fine_sum_q[channel] <= '0;
-      end else if (!fine_full) begin
-        fine_min_q[channel] <= fine_min;
-        fine_max_q[channel] <= fine_max;
-        fine_sum_q[channel] <= fine_sum;
+    end else begin
+      if (scaled_valid_q) begin
+        channel_q[channel] <= updated;
+        word_count_gray[channel] <= updated.count ^ (updated.count >> 1);
       end
 
-      if (roll_last) begin
-        roll_count_q[channel] <= '0;
-        roll_column_q[channel] <= roll_column_q[channel] + 1'b1;
-        roll_min_q[channel] <= '1;
-        roll_max_q[channel] <= '0;
-        roll_product_q[channel] <= '0;
+      if (scaled_valid_q && (channel == partial_channel_q)) begin
+        current_q <= updated;
       end else begin
-        roll_count_q[channel] <= roll_count_q[channel] + 1'b1;
-        roll_min_q[channel] <= roll_min;
-        roll_max_q[channel] <= roll_max;
-        roll_product_q[channel] <= roll_product;
+        current_q <= channel_q[partial_channel_q];
       end
     end
   end
@@ -370,12 +439,12 @@ module rdd_acq_reducer (
     end else begin
       pyramid_valid_q <= scaled_valid_q && fine_last && !setup_start;
       roll_valid_q <= scaled_valid_q && roll_last && roll_sync && !setup_start;
-      index_q <= count[19:10];
+      index_q <= current_q.count[19:10];
       entry_min_q <= fine_min;
       entry_max_q <= fine_max;
       entry_mean_q <= fine_sum[21:6];
       entry_channel_q <= channel;
-      entry_column_q <= roll_column_q[channel];
+      entry_column_q <= current_q.roll_column;
       column_mean_q <= roll_product[39:32];
       column_max_q <= roll_max;
       column_min_q <= roll_min;

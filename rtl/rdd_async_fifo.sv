@@ -34,6 +34,12 @@ module rdd_async_fifo #(
   endfunction
 
   logic [DEPTH-1:0][WIDTH-1:0] store_q;
+  logic [PTR_BITS-1:0]         rd_ptr_q;
+  logic [PTR_BITS-1:0]         rd_ptr_next;
+  logic [PTR_BITS-1:0]         rd_gray_q;
+  logic [PTR_BITS-1:0]         rd_gray_next;
+  logic [PTR_BITS-1:0]         pub_gray_sync;
+  logic                        empty_q;
 
   // write side
   logic [PTR_BITS-1:0] wr_ptr_q;
@@ -86,25 +92,65 @@ module rdd_async_fifo #(
   end
 
   // storage
+  logic [DEPTH-1:0]            entry_write;
+  logic [DEPTH-1:0][WIDTH-1:0] entry_data;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [ADDR_BITS-1:0] offset;
+      offset = ADDR_BITS'(i) - wr_ptr_q[ADDR_BITS-1:0];
+      entry_write[i] = 1'b0;
+      for (int lane = 0; lane < WRITES; lane++) begin
+        if (offset == ADDR_BITS'(lane)) begin
+          entry_write[i] = write_lane[lane];
+        end
+      end
+    end
+  end
+
+  generate
+    if (DEPTH % WRITES == 0) begin : g_banked
+      // entry i is written only from bank i % WRITES, so one lane rotation serves every entry
+      logic [WRITES-1:0][WIDTH-1:0] bank_data;
+
+      always_comb begin
+        bank_data = wr_data;
+        for (int lane = 0; lane < WRITES; lane++) begin
+          bank_data[(wr_ptr_q + PTR_BITS'(lane)) % PTR_BITS'(WRITES)] = wr_data[lane];
+        end
+        for (int i = 0; i < DEPTH; i++) begin
+          entry_data[i] = bank_data[i % WRITES];
+        end
+      end
+    end else begin : g_direct
+      always_comb begin
+        for (int i = 0; i < DEPTH; i++) begin
+          logic [ADDR_BITS-1:0] offset;
+          offset = ADDR_BITS'(i) - wr_ptr_q[ADDR_BITS-1:0];
+          entry_data[i] = wr_data[0];
+          for (int lane = 0; lane < WRITES; lane++) begin
+            if (offset == ADDR_BITS'(lane)) begin
+              entry_data[i] = wr_data[lane];
+            end
+          end
+        end
+      end
+    end
+  endgenerate
+
   always_ff @(posedge wr_store_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       store_q <= '0;
     end else begin
-      for (int lane = 0; lane < WRITES; lane++) begin
-        if (write_lane[lane]) begin
-          store_q[ADDR_BITS'(wr_ptr_q + PTR_BITS'(lane))] <= wr_data[lane];
+      for (int i = 0; i < DEPTH; i++) begin
+        if (entry_write[i]) begin
+          store_q[i] <= entry_data[i];
         end
       end
     end
   end
 
   // read side
-  logic [PTR_BITS-1:0] rd_ptr_q;
-  logic [PTR_BITS-1:0] rd_ptr_next;
-  logic [PTR_BITS-1:0] rd_gray_q;
-  logic [PTR_BITS-1:0] rd_gray_next;
-  logic [PTR_BITS-1:0] pub_gray_sync;
-  logic                empty_q;
 
   rdd_sync #(
     .WIDTH(PTR_BITS)

@@ -224,21 +224,17 @@ module rdd_pyramid_writer (
   assign l1_last = in_index[3:0] == 4'hf;
   assign l2_last = in_index[7:0] == 8'hff;
 
-  // completed coarse entries wait here for the coarse macros
-  logic [3:0]       l1_pending_q;
-  logic [3:0][15:0] l1_minmax_q;
-  logic [3:0][11:0] l1_mean_q;
-  logic [3:0][5:0]  l1_index_q;
-  logic [3:0]       l2_pending_q;
-  logic [3:0][15:0] l2_minmax_q;
-  logic [3:0][11:0] l2_mean_q;
-  logic [3:0][1:0]  l2_index_q;
-
-  logic [7:0]  coarse_request;
-  logic [7:0]  coarse_grant;
-  logic        coarse_any;
-  logic [1:0]  grant_lane;
-  logic        grant_l2;
+  // a completed block stays in its accumulator until the coarse macros take it; the
+  // next entry of the same channel is at least 1,024 clk_acq cycles behind
+  logic [3:0] l1_pending_q;
+  logic [3:0] l2_pending_q;
+  logic [3:0][5:0] l1_index_q;
+  logic [3:0][1:0] l2_index_q;
+  logic [7:0] coarse_request;
+  logic [7:0] coarse_grant;
+  logic       coarse_any;
+  logic [1:0] grant_lane;
+  logic       grant_l2;
 
   assign coarse_request = {l2_pending_q, l1_pending_q};
   assign coarse_any = |coarse_request;
@@ -265,12 +261,8 @@ module rdd_pyramid_writer (
       l2_max_q <= '0;
       l2_sum_q <= '0;
       l1_pending_q <= '0;
-      l1_minmax_q <= '0;
-      l1_mean_q <= '0;
       l1_index_q <= '0;
       l2_pending_q <= '0;
-      l2_minmax_q <= '0;
-      l2_mean_q <= '0;
       l2_index_q <= '0;
     end else if (clear) begin
       fine_count_q <= '0;
@@ -283,38 +275,36 @@ module rdd_pyramid_writer (
       l1_pending_q <= '0;
       l2_pending_q <= '0;
     end else begin
-      l1_pending_q <= l1_pending_q & ~coarse_grant[3:0];
-      l2_pending_q <= l2_pending_q & ~coarse_grant[7:4];
+      for (int c = 0; c < 4; c++) begin
+        if (coarse_grant[c]) begin
+          l1_pending_q[c] <= 1'b0;
+          l1_min_q[c] <= '1;
+          l1_max_q[c] <= '0;
+          l1_sum_q[c] <= '0;
+        end
+        if (coarse_grant[4 + c]) begin
+          l2_pending_q[c] <= 1'b0;
+          l2_min_q[c] <= '1;
+          l2_max_q[c] <= '0;
+          l2_sum_q[c] <= '0;
+        end
+      end
 
       if (take) begin
         fine_count_q[in_channel] <= expected + 1'b1;
-
+        l1_min_q[in_channel] <= l1_min;
+        l1_max_q[in_channel] <= l1_max;
+        l1_sum_q[in_channel] <= l1_sum;
+        l2_min_q[in_channel] <= l2_min;
+        l2_max_q[in_channel] <= l2_max;
+        l2_sum_q[in_channel] <= l2_sum;
         if (l1_last) begin
-          l1_min_q[in_channel] <= '1;
-          l1_max_q[in_channel] <= '0;
-          l1_sum_q[in_channel] <= '0;
           l1_pending_q[in_channel] <= 1'b1;
-          l1_minmax_q[in_channel] <= {l1_max, l1_min};
-          l1_mean_q[in_channel] <= l1_sum[19:8];
           l1_index_q[in_channel] <= in_index[9:4];
-        end else begin
-          l1_min_q[in_channel] <= l1_min;
-          l1_max_q[in_channel] <= l1_max;
-          l1_sum_q[in_channel] <= l1_sum;
         end
-
         if (l2_last) begin
-          l2_min_q[in_channel] <= '1;
-          l2_max_q[in_channel] <= '0;
-          l2_sum_q[in_channel] <= '0;
           l2_pending_q[in_channel] <= 1'b1;
-          l2_minmax_q[in_channel] <= {l2_max, l2_min};
-          l2_mean_q[in_channel] <= l2_sum[23:12];
           l2_index_q[in_channel] <= in_index[9:8];
-        end else begin
-          l2_min_q[in_channel] <= l2_min;
-          l2_max_q[in_channel] <= l2_max;
-          l2_sum_q[in_channel] <= l2_sum;
         end
       end
     end
@@ -363,8 +353,8 @@ module rdd_pyramid_writer (
       wr_coarse_valid <= coarse_any && !clear;
       wr_coarse_lane <= grant_lane;
       wr_coarse_addr <= grant_l2 ? {5'b10000, l2_index_q[grant_lane]} : {1'b0, l1_index_q[grant_lane]};
-      wr_coarse_minmax <= grant_l2 ? l2_minmax_q[grant_lane] : l1_minmax_q[grant_lane];
-      wr_coarse_mean <= grant_l2 ? l2_mean_q[grant_lane] : l1_mean_q[grant_lane];
+      wr_coarse_minmax <= grant_l2 ? {l2_max_q[grant_lane], l2_min_q[grant_lane]} : {l1_max_q[grant_lane], l1_min_q[grant_lane]};
+      wr_coarse_mean <= grant_l2 ? l2_sum_q[grant_lane][23:12] : l1_sum_q[grant_lane][19:8];
 
       fine_pub_q <= wr_fine_valid && !clear;
       fine_pub_lane_q <= wr_fine_lane;
