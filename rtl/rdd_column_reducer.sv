@@ -73,6 +73,7 @@ module rdd_column_reducer #(
     if (item_count == '0) begin
       select[0] = item_last;
     end
+    // a pass keeps lanes after its last end only when they run to lane 15
     tail_valid = (item_count != '0) && (item_last != item_end[item_count-COUNT_BITS'(1)]);
   end
 
@@ -83,7 +84,6 @@ module rdd_column_reducer #(
   logic [15:0][7:0]      s0_sample;
   logic [15:0]           s0_start;
   logic [B-1:0][3:0]     s0_select;
-  logic [3:0]            s0_tail_select;
   logic                  s0_tail_valid;
   logic [COUNT_BITS-1:0] s0_count;
   logic [B-1:0]          s0_wide;
@@ -98,7 +98,6 @@ module rdd_column_reducer #(
       s0_sample <= '0;
       s0_start <= '0;
       s0_select <= '0;
-      s0_tail_select <= '0;
       s0_tail_valid <= 1'b0;
       s0_count <= '0;
       s0_wide <= '0;
@@ -110,7 +109,6 @@ module rdd_column_reducer #(
         s0_level <= item_level;
         s0_start <= start_flags;
         s0_select <= select;
-        s0_tail_select <= item_last;
         s0_tail_valid <= tail_valid;
         s0_count <= item_count;
         s0_wide <= item_wide;
@@ -126,13 +124,14 @@ module rdd_column_reducer #(
     end
   end
 
-  // reduction 1: segmented scan over spans of one and two lanes
+  // reduction 1: segmented scan over spans of one and two lanes, where a start flag masks the partner
   logic [15:0][7:0]  scan1_min;
   logic [15:0][7:0]  scan1_max;
   logic [15:0][11:0] scan1_sum;
   logic [15:0]       scan1_flag;
 
   always_comb begin
+    int partner;
     for (int lane = 0; lane < 16; lane++) begin
       scan1_min[lane] = s0_sample[lane];
       scan1_max[lane] = s0_sample[lane];
@@ -142,12 +141,11 @@ module rdd_column_reducer #(
     for (int level = 0; level < 2; level++) begin
       for (int lane = 0; lane < 16; lane++) begin
         if (((lane >> level) & 1) == 1) begin
-          if (!scan1_flag[lane]) begin
-            scan1_min[lane] = minimum(scan1_min[((lane >> (level + 1)) << (level + 1)) + (1 << level) - 1], scan1_min[lane]);
-            scan1_max[lane] = maximum(scan1_max[((lane >> (level + 1)) << (level + 1)) + (1 << level) - 1], scan1_max[lane]);
-            scan1_sum[lane] = scan1_sum[((lane >> (level + 1)) << (level + 1)) + (1 << level) - 1] + scan1_sum[lane];
-          end
-          scan1_flag[lane] = scan1_flag[lane] | scan1_flag[((lane >> (level + 1)) << (level + 1)) + (1 << level) - 1];
+          partner = ((lane >> (level + 1)) << (level + 1)) + (1 << level) - 1;
+          scan1_min[lane] = minimum(scan1_min[partner] | {8{scan1_flag[lane]}}, scan1_min[lane]);
+          scan1_max[lane] = maximum(scan1_max[partner] & {8{!scan1_flag[lane]}}, scan1_max[lane]);
+          scan1_sum[lane] = (scan1_sum[partner] & {12{!scan1_flag[lane]}}) + scan1_sum[lane];
+          scan1_flag[lane] = scan1_flag[lane] | scan1_flag[partner];
         end
       end
     end
@@ -162,7 +160,6 @@ module rdd_column_reducer #(
   logic [15:0][9:0]      r1_sum;
   logic [15:0]           r1_flag;
   logic [B-1:0][3:0]     r1_select;
-  logic [3:0]            r1_tail_select;
   logic                  r1_tail_valid;
   logic [COUNT_BITS-1:0] r1_count;
   logic [B-1:0]          r1_wide;
@@ -179,7 +176,6 @@ module rdd_column_reducer #(
       r1_sum <= '0;
       r1_flag <= '0;
       r1_select <= '0;
-      r1_tail_select <= '0;
       r1_tail_valid <= 1'b0;
       r1_count <= '0;
       r1_wide <= '0;
@@ -196,7 +192,6 @@ module rdd_column_reducer #(
       end
       r1_flag <= scan1_flag;
       r1_select <= s0_select;
-      r1_tail_select <= s0_tail_select;
       r1_tail_valid <= s0_tail_valid;
       r1_count <= s0_count;
       r1_wide <= s0_wide;
@@ -211,6 +206,7 @@ module rdd_column_reducer #(
   logic [15:0]       scan2_flag;
 
   always_comb begin
+    int partner;
     for (int lane = 0; lane < 16; lane++) begin
       scan2_min[lane] = r1_min[lane];
       scan2_max[lane] = r1_max[lane];
@@ -220,12 +216,11 @@ module rdd_column_reducer #(
     for (int level = 2; level < 4; level++) begin
       for (int lane = 0; lane < 16; lane++) begin
         if (((lane >> level) & 1) == 1) begin
-          if (!scan2_flag[lane]) begin
-            scan2_min[lane] = minimum(scan2_min[((lane >> (level + 1)) << (level + 1)) + (1 << level) - 1], scan2_min[lane]);
-            scan2_max[lane] = maximum(scan2_max[((lane >> (level + 1)) << (level + 1)) + (1 << level) - 1], scan2_max[lane]);
-            scan2_sum[lane] = scan2_sum[((lane >> (level + 1)) << (level + 1)) + (1 << level) - 1] + scan2_sum[lane];
-          end
-          scan2_flag[lane] = scan2_flag[lane] | scan2_flag[((lane >> (level + 1)) << (level + 1)) + (1 << level) - 1];
+          partner = ((lane >> (level + 1)) << (level + 1)) + (1 << level) - 1;
+          scan2_min[lane] = minimum(scan2_min[partner] | {8{scan2_flag[lane]}}, scan2_min[lane]);
+          scan2_max[lane] = maximum(scan2_max[partner] & {8{!scan2_flag[lane]}}, scan2_max[lane]);
+          scan2_sum[lane] = (scan2_sum[partner] & {12{!scan2_flag[lane]}}) + scan2_sum[lane];
+          scan2_flag[lane] = scan2_flag[lane] | scan2_flag[partner];
         end
       end
     end
@@ -239,7 +234,6 @@ module rdd_column_reducer #(
   logic [15:0][7:0]      r2_max;
   logic [15:0][11:0]     r2_sum;
   logic [B-1:0][3:0]     r2_select;
-  logic [3:0]            r2_tail_select;
   logic                  r2_tail_valid;
   logic [COUNT_BITS-1:0] r2_count;
   logic [B-1:0]          r2_wide;
@@ -255,7 +249,6 @@ module rdd_column_reducer #(
       r2_max <= '0;
       r2_sum <= '0;
       r2_select <= '0;
-      r2_tail_select <= '0;
       r2_tail_valid <= 1'b0;
       r2_count <= '0;
       r2_wide <= '0;
@@ -269,7 +262,6 @@ module rdd_column_reducer #(
       r2_max <= scan2_max;
       r2_sum <= scan2_sum;
       r2_select <= r1_select;
-      r2_tail_select <= r1_tail_select;
       r2_tail_valid <= r1_tail_valid;
       r2_count <= r1_count;
       r2_wide <= r1_wide;
@@ -317,9 +309,9 @@ module rdd_column_reducer #(
         r3_max[slot] <= r2_max[r2_select[slot]];
         r3_sum[slot] <= r2_sum[r2_select[slot]];
       end
-      r3_tail_min <= r2_tail_valid ? r2_min[r2_tail_select] : 8'hff;
-      r3_tail_max <= r2_tail_valid ? r2_max[r2_tail_select] : 8'h00;
-      r3_tail_sum <= r2_tail_valid ? r2_sum[r2_tail_select] : 12'd0;
+      r3_tail_min <= r2_tail_valid ? r2_min[15] : 8'hff;
+      r3_tail_max <= r2_tail_valid ? r2_max[15] : 8'h00;
+      r3_tail_sum <= r2_tail_valid ? r2_sum[15] : 12'd0;
       r3_count <= r2_count;
       r3_wide <= r2_wide;
       r3_final <= r2_final;
@@ -496,6 +488,6 @@ module rdd_column_reducer #(
   assign rec_valid = record_valid_q & {B{zoom_en && !rdo_ending}};
 
   // the zoom gate runs outside the ending phase only with room for a full pass
-  record_room: assert property (@(posedge clk_zoom) (|rec_valid) |-> rec_ready);
+  record_room: assert property (@(posedge clk_zoom) !(|rec_valid) || rec_ready);
 
 endmodule

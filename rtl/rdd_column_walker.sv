@@ -5,7 +5,6 @@ module rdd_column_walker #(
   input  logic                                          rst_n,
   input  logic                                          clear,
   input  logic                                          load,
-  input  logic                                          prime,
   input  logic                                          run,
 
   input  logic [39:0]                                   start_position,
@@ -39,35 +38,49 @@ module rdd_column_walker #(
   localparam int B = BOUNDARIES_PER_WORD;
   localparam int COUNT_BITS = $clog2(B + 1);
 
-  // position is the next sample to cover, end_q the 28.16 end of the open column
-  logic [24:0] position_q;
-  logic [43:0] end_q;
-  logic [11:0] column_q;
-  logic        start_odd_q;
-  logic        same_word_q;
+  // position is the next sample to cover; candidate j is the 28.16 end of the open column plus j steps
+  logic [24:0]      position_q;
+  logic [B:0][43:0] candidate_q;
+  logic [11:0]      column_q;
+  logic             start_odd_q;
+  logic             same_word_q;
+  logic [1:0]       setup_q;
 
-  // ends of the open column and the next B columns
-  logic [B:0][43:0] candidate;
-  logic [B:0][27:0] end_sample;
-  logic [B:0]       deliverable;
-  logic [B:0]       in_word;
-  logic [24:0]      word_end;
+  // carry select on the upper half keeps the 44-bit sum within the cycle
+  function automatic logic [43:0] position_sum(input logic [43:0] left, input logic [43:0] right);
+    logic [22:0] lower;
+    logic [21:0] upper;
+    logic [21:0] upper_carry;
+    lower = {1'b0, left[21:0]} + {1'b0, right[21:0]};
+    upper = left[43:22] + right[43:22];
+    upper_carry = left[43:22] + right[43:22] + 22'd1;
+    return {lower[22] ? upper_carry : upper, lower[21:0]};
+  endfunction
+
+  // the next B candidates are added while the present ones are compared
+  logic [2*B:0][43:0] extended;
+  logic [B:0][27:0]   end_sample;
+  logic [B:0]         deliverable;
+  logic [B:0]         in_word;
+  logic [24:0]        word_end;
 
   always_comb begin
-    candidate[0] = end_q;
+    for (int index = 0; index <= B; index++) begin
+      extended[index] = candidate_q[index];
+    end
     for (int index = 1; index <= B; index++) begin
-      candidate[index] = end_q + step_multiple[index];
+      extended[B+index] = position_sum(candidate_q[B], step_multiple[index]);
     end
     word_end = {position_q[24:4] + 21'd1, 4'd0};
     for (int index = 0; index <= B; index++) begin
-      end_sample[index] = candidate[index][43:16];
+      end_sample[index] = candidate_q[index][43:16];
       deliverable[index] = (end_sample[index] <= {3'd0, sample_limit})
                            && (({1'b0, column_q} + 13'(index + 1)) <= {1'b0, columns});
       in_word[index] = end_sample[index] <= {3'd0, word_end};
     end
   end
 
-  // column ends in_word this word, B at most a pass
+  // column ends inside this word, B at most a pass
   logic [COUNT_BITS-1:0] ends;
   logic                  more;
   logic                  raw_final;
@@ -138,17 +151,34 @@ module rdd_column_walker #(
   end
 
   // next pass
-  logic advance;
+  logic                  advance;
+  logic [COUNT_BITS-1:0] shift;
+  logic [B:0][43:0]      candidate_next;
 
-  assign advance = run && !finished && (!pass_valid || take);
+  assign advance = run && !finished && (setup_q == 2'd0) && (!pass_valid || take);
+
+  always_comb begin
+    shift = '0;
+    if (setup_q == 2'd2) begin
+      shift = COUNT_BITS'(B);
+    end else if (setup_q == 2'd1) begin
+      shift = COUNT_BITS'(1);
+    end else if (advance && deliverable[0]) begin
+      shift = (block_level != 2'd0) ? COUNT_BITS'(block_closes) : ends;
+    end
+    for (int index = 0; index <= B; index++) begin
+      candidate_next[index] = extended[index + int'(shift)];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position_q <= '0;
-      end_q <= '0;
+      candidate_q <= '0;
       column_q <= '0;
       start_odd_q <= 1'b0;
       same_word_q <= 1'b0;
+      setup_q <= '0;
       finished <= 1'b1;
       empty <= 1'b0;
       pass_valid <= 1'b0;
@@ -164,19 +194,24 @@ module rdd_column_walker #(
       pass_wide <= '0;
       pass_final <= 1'b0;
     end else if (clear) begin
+      setup_q <= '0;
       finished <= 1'b1;
       empty <= 1'b0;
       pass_valid <= 1'b0;
     end else if (load) begin
+      // two setup shifts turn the start into the ends of columns 0 to B
       position_q <= {1'b0, start_position[39:16]};
-      end_q <= {4'd0, start_position};
+      candidate_q[B] <= {4'd0, start_position};
       column_q <= '0;
       start_odd_q <= start_position[16];
       same_word_q <= 1'b0;
+      setup_q <= 2'd2;
       finished <= 1'b0;
-    end else if (prime) begin
-      end_q <= candidate[1];
+    end else if (setup_q != 2'd0) begin
+      candidate_q <= candidate_next;
+      setup_q <= setup_q - 2'd1;
     end else if (advance) begin
+      candidate_q <= candidate_next;
       if (!deliverable[0]) begin
         // only the first column can fail here, which makes the readout empty
         finished <= 1'b1;
@@ -197,7 +232,6 @@ module rdd_column_walker #(
         finished <= block_closes && !deliverable[1];
         position_q <= block_next;
         if (block_closes) begin
-          end_q <= candidate[1];
           column_q <= column_q + 12'd1;
           start_odd_q <= end_sample[0][0];
         end
@@ -216,7 +250,6 @@ module rdd_column_walker #(
         finished <= raw_final;
         same_word_q <= more;
         position_q <= more ? end_sample[B-1][24:0] : word_end;
-        end_q <= candidate[ends];
         column_q <= column_q + 12'(ends);
         if (ends != '0) begin
           start_odd_q <= end_sample[ends-COUNT_BITS'(1)][0];

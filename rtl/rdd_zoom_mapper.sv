@@ -74,12 +74,18 @@ module rdd_zoom_mapper #(
   logic [43:0]          multiple_next;
   logic [23:0]          width;
   logic                 walker_load;
-  logic                 walker_prime;
 
-  assign multiple_next = multiple_sum_q + {4'd0, snap_step};
+  // carry select on the upper half, as in the walkers
+  logic [22:0] multiple_lower;
+  logic [21:0] multiple_upper;
+  logic [21:0] multiple_upper_carry;
+
+  assign multiple_lower = {1'b0, multiple_sum_q[21:0]} + {1'b0, snap_step[21:0]};
+  assign multiple_upper = multiple_sum_q[43:22] + {4'd0, snap_step[39:22]};
+  assign multiple_upper_carry = multiple_sum_q[43:22] + {4'd0, snap_step[39:22]} + 22'd1;
+  assign multiple_next = {multiple_lower[22] ? multiple_upper_carry : multiple_upper, multiple_lower[21:0]};
   assign width = snap_step[39:16];
   assign walker_load = setup_count_q == 4'(B + 1);
-  assign walker_prime = setup_count_q == 4'(B + 2);
 
   always_ff @(posedge clk_zoom or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,7 +104,7 @@ module rdd_zoom_mapper #(
         multiple_sum_q <= multiple_next;
         step_multiple_q <= {multiple_next, step_multiple_q[B:2]};
       end
-      if (walker_prime) begin
+      if (setup_count_q == 4'(B + 4)) begin
         setup_count_q <= '0;
         map_ready <= 1'b1;
       end else begin
@@ -140,7 +146,6 @@ module rdd_zoom_mapper #(
     .rst_n(rst_n),
     .clear(rdo_start),
     .load(walker_load),
-    .prime(walker_prime),
     .run(walk),
     .start_position(snap_start),
     .step_multiple(step_multiple_q),
@@ -176,7 +181,6 @@ module rdd_zoom_mapper #(
     .rst_n(rst_n),
     .clear(rdo_start),
     .load(walker_load),
-    .prime(walker_prime),
     .run(walk),
     .start_position(snap_start),
     .step_multiple(step_multiple_q),
