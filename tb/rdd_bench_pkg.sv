@@ -68,6 +68,8 @@ package rdd_bench_pkg;
   int              hub_outstanding = 0;
   int              hub_peak_outstanding = 0;
   longint unsigned hub_responses = 0;
+  int              hub_waiting = 0;
+  int              hub_refused = 0;
 
   // renderer sink, ready patterns
   localparam int READY_HIGH = 0;

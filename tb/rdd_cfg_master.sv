@@ -55,10 +55,15 @@ module rdd_cfg_master (
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges <= reset_edges + 1;
-      if (reset_edges > 0 && (cfg_awready || cfg_wready || cfg_arready))
-        fail("a configuration ready is high during rst_cfg_n");
+      // a transfer at the first edge may still be performed
+      if (reset_edges > 0 && ((cfg_awvalid && cfg_awready) || (cfg_wvalid && cfg_wready)
+                              || (cfg_arvalid && cfg_arready)))
+        fail("a configuration transfer accepted during rst_cfg_n");
+      if (reset_edges > 1 && (cfg_awready || cfg_wready || cfg_arready))
+        fail($sformatf("configuration ready high during rst_cfg_n (aw %0d w %0d ar %0d)", cfg_awready,
+                       cfg_wready, cfg_arready));
       if (reset_edges > 0 && (cfg_bvalid || cfg_rvalid))
-        fail("a configuration response is valid during rst_cfg_n");
+        fail($sformatf("configuration response valid during rst_cfg_n (b %0d r %0d)", cfg_bvalid, cfg_rvalid));
     end else begin
       reset_edges <= 0;
     end

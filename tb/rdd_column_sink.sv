@@ -9,6 +9,7 @@ module rdd_column_sink (
   import rdd_model_pkg::*;
 
   int          reset_edges = 0;
+  logic        reset_reported = 0;
   logic        held_valid = 0;
   logic [36:0] held_data = '0;
   int          burst_left = 0;
@@ -18,11 +19,14 @@ module rdd_column_sink (
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges <= reset_edges + 1;
-      if (reset_edges > 0 && col_valid)
+      if (reset_edges > 0 && col_valid && !reset_reported) begin
         fail("col_valid high during rst_pix_n");
+        reset_reported <= 1'b1;
+      end
       held_valid <= 1'b0;
     end else begin
       reset_edges <= 0;
+      reset_reported <= 1'b0;
       if (held_valid && (!col_valid || col_data != held_data))
         fail("column record withdrawn or changed before it was accepted");
       held_valid <= col_valid && !col_ready;

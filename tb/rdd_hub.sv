@@ -64,6 +64,10 @@ module rdd_hub (
       held_address <= rd_req_addr;
       held_tag <= rd_req_tag;
 
+      // cycles in which nothing moves
+      hub_waiting = pending.size();
+      hub_refused = (rd_rsp_valid && !rd_rsp_ready) ? hub_refused + 1 : 0;
+
       // response accepted
       slot_free = !rd_rsp_valid;
       if (rd_rsp_valid && rd_rsp_ready) begin
@@ -78,7 +82,8 @@ module rdd_hub (
         pending_t entry;
         int unsigned address;
         address = int'(rd_req_addr);
-        if (last_tag >= 0 && int'(rd_req_tag) != (last_tag + 1) % 64)
+        // a readout may begin again at tag 0 once nothing is outstanding
+        if (last_tag >= 0 && int'(rd_req_tag) != (last_tag + 1) % 64 && !(rd_req_tag == 0 && hub_outstanding == 0))
           fail($sformatf("tag %0d issued after tag %0d", rd_req_tag, last_tag));
         last_tag = int'(rd_req_tag);
         if (tag_busy[rd_req_tag])

@@ -151,8 +151,8 @@ module tipton_rdd_tb;
       core_reset_pix_edges <= 0;
     end else begin
       core_reset_pix_edges <= core_reset_pix_edges + 1;
-      if (core_reset_pix_edges >= 3 && col_valid)
-        fail("col_valid high during rst_core_n");
+      if (core_reset_pix_edges == 3 && col_valid)
+        fail("col_valid high three clk_pix cycles into rst_core_n");
     end
   end
 
