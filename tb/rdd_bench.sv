@@ -222,7 +222,8 @@ class rdd_bench;
     end
   endtask
 
-  task automatic issue_readout(command_t command, output readout_t readout, input logic [31:0] go = 32'h1);
+  task automatic issue_readout(command_t command, output readout_t readout, input logic [31:0] go = 32'h1,
+                               input bit quick = 0);
     logic [31:0] result;
     logic [31:0] status;
     logic [31:0] events;
@@ -240,6 +241,8 @@ class rdd_bench;
     readout.aborted = 0;
     readout.items = 0;
     cfg_access(1, CMD_GO, go, 4'hF, result, cut, readout.go_cycle);
+    if (quick)
+      return;
     repeat (8) @(posedge bus.clk_cfg);
     cfg_read(READOUT_STATUS, status);
     cfg_read(EVENTS, events);
@@ -526,19 +529,59 @@ class rdd_bench;
     sink_mode = READY_BURSTS;
     start_acquisition(0, 2);
     set_channels(1, 0, 8, 1);
-    acquire(12000, 10);
+    acquire(40000, 5);
     stop_acquisition();
 
     readout(make_command(2, 0.0, 20.0, 2048));
-    readout(make_command(2, 5000.25, 17000.5, 12));
+    readout(make_command(2, 5000.25, 17000.5, 4));
     sink_mode = READY_RANDOM;
     sink_ready_percent = 30;
     readout(make_command(0, 3.5, 37.25, 300));
     hub_shuffled(1, 90, 40);
     sink_mode = READY_BURSTS;
-    readout(make_command(2, 16383.0, 16385.0, 9));
+    readout(make_command(2, 16383.0, 16385.0, 3));
     readout(make_command(3, 0.0, 48.0, 2048));
-    $display("reorder: peak of %0d reads outstanding", hub_peak_outstanding);
+
+    // ZOOM stops while a raw read is presented, with and without request stalls
+    hub_shuffled(4, 60, 0);
+    hub_request_stall = 20;
+    hub_stall_length = 8;
+    sink_mode = READY_BURSTS;
+    sink_high_longest = 40;
+    sink_low_longest = 40;
+    readout(make_command(2, 0.5, 20.0, 2048));
+    hub_request_stall = 0;
+    readout(make_command(2, 0.5, 20.0, 2048));
+
+    // ZOOM stops while pyramid reads are queued behind slow raw words
+    hub_shuffled(30, 60, 0);
+    sink_high_longest = 60;
+    sink_low_longest = 60;
+    readout(make_command(2, 1000.25, 65537.0, 30));
+    sink_high_longest = 40;
+    sink_low_longest = 12;
+
+    // columns of whole fine blocks stop ZOOM while pyramid reads are in flight
+    for (int pass = 0; pass < 6; pass++) begin
+      sink_mode = (pass % 2 == 0) ? READY_BURSTS : READY_RANDOM;
+      sink_ready_percent = 10 + 10 * pass;
+      readout(make_command(2, 0.0, (pass < 3) ? 16384.0 : 32768.0, 2048));
+    end
+    readout(make_command(2, 16384.0 * 3 - 40.0, 16384.0 * 2 + 80.0, 4));
+
+    // an abort with pyramid reads in flight, then a readout of other entries at once
+    hub_in_order(4);
+    sink_mode = READY_HIGH;
+    for (int delay = 10; delay <= 20; delay++) begin
+      readout_t aborted;
+      issue_readout(make_command(2, 0.0, 16384.0, 2048), aborted, 32'h1, 1);
+      repeat (delay) @(posedge bus.clk_cfg);
+      cfg_write(CMD_GO, 32'h2);
+      finish_readout(aborted, 2, 20000.0);
+      readout(make_command(2, 114688.0, 32768.0, 2048));
+    end
+    $display("reorder: peak of %0d reads outstanding, col_valid held against col_ready low for %0d clk_pix cycles",
+             hub_peak_outstanding, sink_stalled);
   endtask
 
   // roll entries against a stalled renderer, then the pyramid
@@ -612,8 +655,24 @@ class rdd_bench;
     readout(make_command(3, 16777000.0, 200.0, 4));
     readout(make_command(3, 16.0 * front_sent[3] - 300.0, 30.0, 40));
 
+    // commands accepted around fine and level-1 publishes
+    sink_mode = READY_HIGH;
+    hub_in_order(4);
+    for (int index = 0; index < 20; index++) begin
+      int target;
+      target = (front_sent[3] / 1024 + 1) * 1024;
+      while (front_sent[3] < target)
+        @(posedge bus.clk_acq);
+      repeat ((index * 7) % 41) @(posedge bus.clk_cfg);
+      if (index % 3 == 2)
+        readout(make_command(3, 0.0, 262144.0, 1));
+      else
+        readout(make_command(3, 0.0, 16384.0, 64));
+    end
+
     stop_acquisition();
     readout(make_command(3, 1000.0, 20000.0, 10));
+    readout(make_command(3, 0.0, 262144.0, 2));
     $display("filling: a record filled to its 2^20-word end is not simulated (8.4 ms of acquisition)");
   endtask
 
@@ -728,6 +787,40 @@ class rdd_bench;
     front_end_idle();
     wait_ns(2000.0);
     check_cut_readout(result);
+
+    // rst_core_n with reads outstanding and stored out of order
+    start_acquisition(0, 2);
+    set_channels(1, 0, 0, 0);
+    acquire(2048, 0);
+    settle();
+    hub_shuffled(40, 60, 0);
+    sink_mode = READY_HIGH;
+    issue_readout(make_command(0, 0.0, 16.0, 128), result);
+    while (hub_outstanding < 8 && received.size() == result.first_record)
+      @(posedge bus.clk_core);
+    if (hub_outstanding < 8)
+      fail("fewer than 8 reads outstanding before rst_core_n");
+    #0.5;
+    pulse_resets(1, 0, 0, 0, reset_minimum_ns);
+    begin
+      int requests;
+      requests = hub_requests.size();
+      wait_ns(1000.0);
+      if (hub_requests.size() != requests)
+        fail("read requests after rst_core_n without a new command");
+    end
+    expect_register(CTRL, 32'h1, 32'h0, "CTRL.RUN after rst_core_n with reads outstanding");
+    expect_register(EVENTS, RESET_ENDED, RESET_ENDED, "RESET_ENDED after rst_core_n with reads outstanding");
+    check_cut_readout(result);
+    start_acquisition(0, 2);
+    acquire(2048, 0);
+    settle();
+    issue_readout(make_command(0, 0.0, 16.0, 128), result);
+    finish_readout(result, 0, 50000.0);
+    if (hub_tags.size() > result.first_request && hub_tags[result.first_request] != 0)
+      fail($sformatf("first read after rst_core_n carries tag %0d", hub_tags[result.first_request]));
+    stop_acquisition();
+    hub_in_order(5);
 
     // the block works again after a new start
     start_acquisition(0, 2);

@@ -63,8 +63,10 @@ package rdd_bench_pkg;
   int              hub_latency_max = 4;
   bit              hub_reorder = 0;
   int              hub_request_stall = 0;
+  int              hub_stall_length = 1;
   int              hub_response_stall = 0;
   int              hub_requests[$];
+  int              hub_tags[$];
   int              hub_outstanding = 0;
   int              hub_peak_outstanding = 0;
   longint unsigned hub_responses = 0;
@@ -78,9 +80,12 @@ package rdd_bench_pkg;
   localparam int READY_BURSTS = 3;
   int              sink_mode = READY_HIGH;
   int              sink_ready_percent = 50;
+  int              sink_high_longest = 40;
+  int              sink_low_longest = 12;
   record_t         received[$];
   longint unsigned received_cycle[$];
   int              received_pix[$];
+  int              sink_stalled = 0;
 
   // configuration master
   typedef struct {

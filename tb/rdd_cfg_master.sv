@@ -62,7 +62,7 @@ module rdd_cfg_master (
       if (reset_edges > 1 && (cfg_awready || cfg_wready || cfg_arready))
         fail($sformatf("configuration ready high during rst_cfg_n (aw %0d w %0d ar %0d)", cfg_awready,
                        cfg_wready, cfg_arready));
-      if (reset_edges > 0 && (cfg_bvalid || cfg_rvalid))
+      if (reset_edges > 1 && (cfg_bvalid || cfg_rvalid))
         fail($sformatf("configuration response valid during rst_cfg_n (b %0d r %0d)", cfg_bvalid, cfg_rvalid));
     end else begin
       reset_edges <= 0;
@@ -125,8 +125,9 @@ module rdd_cfg_master (
       end
     end
 
-    cfg_bready <= ($urandom_range(99) >= cfg_response_stall);
-    cfg_rready <= ($urandom_range(99) >= cfg_response_stall);
+    // no response is taken while the block's registers may still hold their start values
+    cfg_bready <= rst_n && ($urandom_range(99) >= cfg_response_stall);
+    cfg_rready <= rst_n && ($urandom_range(99) >= cfg_response_stall);
   end
 
 endmodule

@@ -31,6 +31,8 @@ module rdd_column_sink (
         fail("column record withdrawn or changed before it was accepted");
       held_valid <= col_valid && !col_ready;
       held_data <= col_data;
+      if (col_valid && !col_ready)
+        sink_stalled++;
       if (col_valid && col_ready) begin
         received.push_back(record_t'(col_data));
         received_cycle.push_back(core_cycle);
@@ -45,7 +47,7 @@ module rdd_column_sink (
       default: begin
         if (burst_left == 0) begin
           col_ready <= !col_ready;
-          burst_left <= int'($urandom_range(col_ready ? 40 : 12, 1));
+          burst_left <= int'($urandom_range(col_ready ? sink_low_longest : sink_high_longest, 1)) - 1;
         end else begin
           burst_left <= burst_left - 1;
         end

@@ -25,6 +25,7 @@ module rdd_hub (
   logic [27:0] held_address = '0;
   logic [5:0]  held_tag = '0;
   int          last_tag = -1;
+  int          stall_left = 0;
 
   initial begin
     rd_req_ready = 1'b0;
@@ -104,6 +105,7 @@ module rdd_hub (
         if (hub_outstanding > hub_peak_outstanding)
           hub_peak_outstanding = hub_outstanding;
         hub_requests.push_back(int'(address));
+        hub_tags.push_back(int'(rd_req_tag));
       end
 
       // next response, held until accepted
@@ -142,7 +144,16 @@ module rdd_hub (
         end
       end
 
-      rd_req_ready <= ($urandom_range(99) >= hub_request_stall);
+      // stalls of 1 to hub_stall_length cycles
+      if (stall_left > 0) begin
+        stall_left <= stall_left - 1;
+        rd_req_ready <= 1'b0;
+      end else if ($urandom_range(99) < hub_request_stall) begin
+        stall_left <= int'($urandom_range(hub_stall_length, 1)) - 1;
+        rd_req_ready <= 1'b0;
+      end else begin
+        rd_req_ready <= 1'b1;
+      end
     end
   end
 

@@ -177,6 +177,7 @@ module tipton_rdd_tb;
     case (test_name)
       "workload": watchdog_ns = 1500000.0;
       "reset_min": watchdog_ns = 1500000.0;
+      "reorder": watchdog_ns = 1500000.0;
       default: watchdog_ns = 800000.0;
     endcase
     fork
