@@ -5,7 +5,7 @@ module rdd_column_reducer #(
   input  logic                                          rst_n,
   input  logic                                          zoom_en,
   input  logic                                          rdo_start,
-  input  logic                                          rdo_ending,
+  input  logic                                          rdo_run,
   input  logic [1:0]                                    snap_channel,
   input  logic [32:0]                                   recip_narrow,
   input  logic [32:0]                                   recip_wide,
@@ -484,8 +484,8 @@ module rdd_column_reducer #(
     end
   end
 
-  // records are dropped while the readout ends, and the gate keeps a stopped stage from repeating
-  assign rec_valid = record_valid_q & {B{zoom_en && !rdo_ending}};
+  // records leave only while running, and the gate keeps a stopped stage from repeating
+  assign rec_valid = record_valid_q & {B{zoom_en && rdo_run}};
 
   // the zoom gate runs outside the ending phase only with room for a full pass
   record_room: assert property (@(posedge clk_zoom) !(|rec_valid) || rec_ready);

@@ -34,7 +34,6 @@ module rdd_readout_control #(
 
   output logic                                 rdo_start,
   output logic                                 rdo_run,
-  output logic                                 rdo_ending,
   output logic [1:0]                           snap_channel,
   output logic [39:0]                          snap_start,
   output logic [39:0]                          snap_step,
@@ -51,7 +50,7 @@ module rdd_readout_control #(
 
   input  logic                                 map_ready,
   input  logic                                 map_empty,
-  input  logic                                 rd_req_pending,
+  input  logic                                 rd_req_valid,
   input  logic                                 rd_req_fire,
   input  logic                                 rd_rsp_fire,
   input  logic                                 pyr_inflight,
@@ -104,7 +103,7 @@ module rdd_readout_control #(
   // the hub answers every request, so the readout may only stop once nothing is in flight
   logic quiet;
 
-  assign quiet = (outstanding_q == 7'd0) && !rd_req_pending && !pyr_inflight;
+  assign quiet = (outstanding_q == 7'd0) && !rd_req_valid && !pyr_inflight;
 
   state_t state_next;
 
@@ -150,7 +149,6 @@ module rdd_readout_control #(
       zoom_ending <= 1'b0;
       rdo_start <= 1'b0;
       rdo_run <= 1'b0;
-      rdo_ending <= 1'b0;
       rdo_columns <= '0;
       rdo_aborted <= 1'b0;
       rdo_refused <= 1'b0;
@@ -166,7 +164,6 @@ module rdd_readout_control #(
       zoom_active <= (state_next != IDLE);
       zoom_ending <= (state_next == STARTING) || (state_next == ENDING);
       rdo_run <= (state_next == RUNNING);
-      rdo_ending <= (state_next == ENDING);
 
       // held until the zoom region has taken it
       if ((state_q == IDLE) && (state_next == STARTING)) begin

@@ -3,9 +3,8 @@ module rdd_reorder_buffer (
   input  logic         clk_zoom,
   input  logic         rst_n,
   input  logic         zoom_en,
-  input  logic         zoom_active,
   input  logic         rdo_start,
-  input  logic         rdo_ending,
+  input  logic         rdo_run,
 
   input  logic         rd_rsp_valid,
   output logic         rd_rsp_ready,
@@ -29,7 +28,7 @@ module rdd_reorder_buffer (
   logic         discard;
 
   assign rd_rsp_fire = rd_rsp_valid && rd_rsp_ready;
-  assign discard = rdo_ending || !zoom_active;
+  assign discard = !rdo_run;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin

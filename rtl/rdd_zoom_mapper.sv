@@ -7,7 +7,6 @@ module rdd_zoom_mapper #(
   input  logic                                          zoom_en,
   input  logic                                          rdo_start,
   input  logic                                          rdo_run,
-  input  logic                                          rdo_ending,
 
   input  logic [1:0]                                    snap_channel,
   input  logic [39:0]                                   snap_start,
@@ -214,8 +213,9 @@ module rdd_zoom_mapper #(
   logic [6:0] tags_used_q;
   logic       request_load;
 
+  // a pass left over from an earlier readout must not leave before the walkers are cleared
   assign request_load = request_valid && !request_pyramid && request_new_word
-                        && (tags_used_q != 7'd64) && zoom_en && !rdo_ending
+                        && (tags_used_q != 7'd64) && zoom_en && rdo_run
                         && (!rd_req_valid || rd_req_ready);
   assign request_take = request_load || (request_valid && (request_pyramid || !request_new_word));
 
@@ -271,7 +271,7 @@ module rdd_zoom_mapper #(
   logic [2:0] entry_reserved_q;
   logic       pyramid_issue;
 
-  assign pyr_rd_valid = pass_valid && pass_pyramid && queue_space && zoom_en && !rdo_ending
+  assign pyr_rd_valid = pass_valid && pass_pyramid && queue_space && zoom_en && rdo_run
                         && (entry_reserved_q != 3'(ENTRY_DEPTH));
   assign pyr_rd_level = pass_level;
   assign pyr_rd_channel = snap_channel;
