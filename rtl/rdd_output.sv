@@ -7,6 +7,7 @@ module rdd_output #(
   input  logic                                 rst_n,
   input  logic                                 rst_fifo_core_n,
   input  logic                                 rst_fifo_pix_n,
+  input  logic                                 rst_pix_n,
 
   input  logic [BOUNDARIES_PER_WORD-1:0]       rec_valid,
   input  logic [BOUNDARIES_PER_WORD-1:0][36:0] rec_data,
@@ -139,11 +140,12 @@ module rdd_output #(
 
   assign roll_overrun_event = |overrun_hold_q;
 
-  // column port
+  // column port; a record already offered stays through a clk_core reset, so that
+  // the renderer never sees it withdrawn
   assign fifo_ready = !col_valid || col_ready;
 
-  always_ff @(posedge clk_pix or negedge rst_fifo_pix_n) begin
-    if (!rst_fifo_pix_n) begin
+  always_ff @(posedge clk_pix or negedge rst_pix_n) begin
+    if (!rst_pix_n) begin
       col_valid <= 1'b0;
       col_data <= '0;
     end else if (fifo_ready) begin

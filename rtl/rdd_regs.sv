@@ -181,12 +181,13 @@ module rdd_regs #(
   logic        starting_q;
 
   // observed inputs, tracked from the first cycle after reset
-  logic        settled_q;
+  logic [3:0]  settle_q;
+  logic        settled;
   logic        core_alive_q;
   logic        acq_alive_q;
   logic        pix_alive_q;
-  logic        done_seen_q;
-  logic        refused_seen_q;
+  logic [3:0]  done_seen_q;
+  logic [3:0]  refused_seen_q;
   logic [3:0]  full_seen_q;
 
   logic        running;
@@ -203,6 +204,7 @@ module rdd_regs #(
   logic [31:0] write_value;
 
   assign running = run_q && core_running;
+  assign settled = settle_q[3];
   assign core_reset_seen = core_alive_q && !core_alive;
   assign acq_reset_seen = acq_alive_q && !acq_alive;
   assign pix_reset_seen = pix_alive_q && !pix_alive;
@@ -213,11 +215,13 @@ module rdd_regs #(
     end
   end
 
+  // the readout toggles are compared four stages late, after the synchronized clk_core
+  // reset has had time to mask the change that the reset itself makes
   always_comb begin
     event_set = '0;
-    if (settled_q) begin
-      event_set[READOUT_DONE] = rdo_done_toggle != done_seen_q;
-      event_set[CMD_REFUSED] = rdo_refused_toggle != refused_seen_q;
+    if (settled) begin
+      event_set[READOUT_DONE] = (done_seen_q[3] != done_seen_q[2]) && core_alive && core_alive_q;
+      event_set[CMD_REFUSED] = (refused_seen_q[3] != refused_seen_q[2]) && core_alive && core_alive_q;
       event_set[RESET_ENDED] = run_q && (core_reset_seen || acq_reset_seen);
       event_set[RECORD_FULL] = |(record_full & ~full_seen_q);
     end
@@ -319,20 +323,20 @@ module rdd_regs #(
 
   always_ff @(posedge clk_cfg or negedge rst_n) begin
     if (!rst_n) begin
-      settled_q <= 1'b0;
+      settle_q <= '0;
       core_alive_q <= 1'b0;
       acq_alive_q <= 1'b0;
       pix_alive_q <= 1'b0;
-      done_seen_q <= 1'b0;
-      refused_seen_q <= 1'b0;
+      done_seen_q <= '0;
+      refused_seen_q <= '0;
       full_seen_q <= '0;
     end else begin
-      settled_q <= 1'b1;
+      settle_q <= {settle_q[2:0], 1'b1};
       core_alive_q <= core_alive;
       acq_alive_q <= acq_alive;
       pix_alive_q <= pix_alive;
-      done_seen_q <= rdo_done_toggle;
-      refused_seen_q <= rdo_refused_toggle;
+      done_seen_q <= {done_seen_q[2:0], rdo_done_toggle};
+      refused_seen_q <= {refused_seen_q[2:0], rdo_refused_toggle};
       full_seen_q <= record_full;
     end
   end

@@ -63,18 +63,17 @@ module tipton_rdd #(
 
   // resets
   logic rst_core_sync_n;
+  logic rst_acq_core_n;
+  logic rst_pix_core_n;
+  logic rst_acq_sync_n;
+  logic rst_core_acq_n;
+  logic rst_pix_sync_n;
+  logic rst_core_pix_n;
+  logic rst_cfg_sync_n;
   logic rst_entry_core_n;
   logic rst_output_core_n;
-  logic rst_acq_sync_n;
   logic rst_entry_acq_n;
   logic rst_output_pix_n;
-  logic rst_cfg_sync_n;
-  logic entry_reset_n;
-  logic output_reset_n;
-
-  // both FIFOs are cleared by a reset of either of their clocks
-  assign entry_reset_n = rst_core_n & rst_acq_n;
-  assign output_reset_n = rst_core_n & rst_pix_n;
 
   rdd_reset_sync u_reset_core (
     .clk(clk_core),
@@ -83,18 +82,18 @@ module tipton_rdd #(
     .rst_out_n(rst_core_sync_n)
   );
 
-  rdd_reset_sync u_reset_entry_core (
+  rdd_reset_sync u_reset_acq_core (
     .clk(clk_core),
-    .rst_in_n(entry_reset_n),
+    .rst_in_n(rst_acq_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_entry_core_n)
+    .rst_out_n(rst_acq_core_n)
   );
 
-  rdd_reset_sync u_reset_output_core (
+  rdd_reset_sync u_reset_pix_core (
     .clk(clk_core),
-    .rst_in_n(output_reset_n),
+    .rst_in_n(rst_pix_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_output_core_n)
+    .rst_out_n(rst_pix_core_n)
   );
 
   rdd_reset_sync u_reset_acq (
@@ -104,18 +103,25 @@ module tipton_rdd #(
     .rst_out_n(rst_acq_sync_n)
   );
 
-  rdd_reset_sync u_reset_entry_acq (
+  rdd_reset_sync u_reset_core_acq (
     .clk(clk_acq),
-    .rst_in_n(entry_reset_n),
+    .rst_in_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_entry_acq_n)
+    .rst_out_n(rst_core_acq_n)
   );
 
-  rdd_reset_sync u_reset_output_pix (
+  rdd_reset_sync u_reset_pix (
     .clk(clk_pix),
-    .rst_in_n(output_reset_n),
+    .rst_in_n(rst_pix_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_output_pix_n)
+    .rst_out_n(rst_pix_sync_n)
+  );
+
+  rdd_reset_sync u_reset_core_pix (
+    .clk(clk_pix),
+    .rst_in_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_out_n(rst_core_pix_n)
   );
 
   rdd_reset_sync #(
@@ -126,6 +132,13 @@ module tipton_rdd #(
     .test_mode(test_mode),
     .rst_out_n(rst_cfg_sync_n)
   );
+
+  // both sides of each FIFO are cleared by a reset of either of its clocks; the resets
+  // are combined after their synchronizers, so each raw reset feeds synchronizers only
+  assign rst_entry_core_n = rst_core_sync_n & rst_acq_core_n;
+  assign rst_output_core_n = rst_core_sync_n & rst_pix_core_n;
+  assign rst_entry_acq_n = rst_acq_sync_n & rst_core_acq_n;
+  assign rst_output_pix_n = rst_pix_sync_n & rst_core_pix_n;
 
   // clocks and regional gates
   logic gclk_acq;
@@ -391,7 +404,6 @@ module tipton_rdd #(
 
   logic                  rdo_start;
   logic                  rdo_run;
-  logic                  rdo_ending;
   logic [1:0]            snap_channel;
   logic [39:0]           snap_start;
   logic [39:0]           snap_step;
@@ -410,6 +422,9 @@ module tipton_rdd #(
   logic                  rd_req_fire;
   logic                  rd_rsp_fire;
   logic                  pyr_inflight;
+  logic [B-1:0]          rec_valid;
+  logic                  rec_ready;
+  logic                  rec_final;
   logic                  item_valid;
   logic                  item_pyramid;
   logic [1:0]            item_level;
@@ -426,13 +441,10 @@ module tipton_rdd #(
   logic [7:0]            entry_max;
   logic [15:0]           entry_mean;
   logic                  entry_take;
+  logic                  word_take;
   logic                  word_valid;
   logic [127:0]          word_data;
-  logic                  word_take;
-  logic [B-1:0]          rec_valid;
   logic [B-1:0][36:0]    rec_data;
-  logic                  rec_final;
-  logic                  rec_ready;
 
   rdd_readout_control #(
     .BOUNDARIES_PER_WORD(B)
@@ -467,7 +479,6 @@ module tipton_rdd #(
     .zoom_ending(zoom_ending),
     .rdo_start(rdo_start),
     .rdo_run(rdo_run),
-    .rdo_ending(rdo_ending),
     .snap_channel(snap_channel),
     .snap_start(snap_start),
     .snap_step(snap_step),
@@ -483,7 +494,7 @@ module tipton_rdd #(
     .recip_small_wide(recip_small_wide),
     .map_ready(map_ready),
     .map_empty(map_empty),
-    .rd_req_pending(rd_req_valid),
+    .rd_req_valid(rd_req_valid),
     .rd_req_fire(rd_req_fire),
     .rd_rsp_fire(rd_rsp_fire),
     .pyr_inflight(pyr_inflight),
@@ -501,7 +512,6 @@ module tipton_rdd #(
     .zoom_en(zoom_en),
     .rdo_start(rdo_start),
     .rdo_run(rdo_run),
-    .rdo_ending(rdo_ending),
     .snap_channel(snap_channel),
     .snap_start(snap_start),
     .snap_step(snap_step),
@@ -552,9 +562,8 @@ module tipton_rdd #(
     .clk_zoom(gclk_zoom),
     .rst_n(rst_core_sync_n),
     .zoom_en(zoom_en),
-    .zoom_active(zoom_active),
     .rdo_start(rdo_start),
-    .rdo_ending(rdo_ending),
+    .rdo_run(rdo_run),
     .rd_rsp_valid(rd_rsp_valid),
     .rd_rsp_ready(rd_rsp_ready),
     .rd_rsp_tag(rd_rsp_tag),
@@ -572,7 +581,7 @@ module tipton_rdd #(
     .rst_n(rst_core_sync_n),
     .zoom_en(zoom_en),
     .rdo_start(rdo_start),
-    .rdo_ending(rdo_ending),
+    .rdo_run(rdo_run),
     .snap_channel(snap_channel),
     .recip_narrow(recip_narrow),
     .recip_wide(recip_wide),
@@ -613,6 +622,7 @@ module tipton_rdd #(
     .rst_n(rst_core_sync_n),
     .rst_fifo_core_n(rst_output_core_n),
     .rst_fifo_pix_n(rst_output_pix_n),
+    .rst_pix_n(rst_pix_sync_n),
     .rec_valid(rec_valid),
     .rec_data(rec_data),
     .rec_ready(rec_ready),
