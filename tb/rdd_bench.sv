@@ -964,6 +964,16 @@ class rdd_bench;
       random_traffic();
       #(0.1 * $urandom_range(80));
       pulse_resets(which[0], which[1], which[2], which[3], reset_minimum_ns);
+      wait_ns(400.0);
+      if (which == 4'b1111) begin
+        expect_register(CTRL, 32'h3, 32'h0, "CTRL after all resets");
+        expect_register(EVENTS, 32'h3F, 32'h0, "EVENTS after all resets together");
+      end else if (which[1]) begin
+        expect_register(CTRL, 32'h3, 32'h0, "CTRL after rst_cfg_n");
+      end else if (which[0] || which[2]) begin
+        expect_register(CTRL, 32'h1, 32'h0, $sformatf("CTRL.RUN after resets %b", which));
+        expect_register(EVENTS, RESET_ENDED, RESET_ENDED, $sformatf("RESET_ENDED after resets %b", which));
+      end
       recover($sformatf("resets %b (core, cfg, acq, pix)", which));
     end
 
@@ -980,6 +990,10 @@ class rdd_bench;
         pulse_resets(core == 1, 0, core == 0, 0, reset_minimum_ns);
         wait_ns(500.0);
         front_recording = 0;
+        expect_register(CTRL, 32'h1, 32'h0, $sformatf("CTRL.RUN after %s, step %0d",
+                        core ? string'("rst_core_n") : string'("rst_acq_n"), step));
+        expect_register(EVENTS, RESET_ENDED, RESET_ENDED, $sformatf("RESET_ENDED after %s, step %0d",
+                        core ? string'("rst_core_n") : string'("rst_acq_n"), step));
         check_roll(delivered);
         cfg_write(CTRL, 32'h0);
         cfg_write(EVENTS, 32'h3F);

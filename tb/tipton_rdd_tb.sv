@@ -144,15 +144,16 @@ module tipton_rdd_tb;
   end
 
 
-  // col_valid while the core side of the output FIFO is in reset
-  int core_reset_pix_edges = 0;
+  // The output FIFO empties when rst_core_n falls, so at most the record
+  // already in the column port register can still be taken.
+  int core_reset_records = 0;
   always @(posedge clk_pix) begin
     if (rst_core_n) begin
-      core_reset_pix_edges <= 0;
-    end else begin
-      core_reset_pix_edges <= core_reset_pix_edges + 1;
-      if (core_reset_pix_edges == 3 && col_valid)
-        fail("col_valid high three clk_pix cycles into rst_core_n");
+      core_reset_records <= 0;
+    end else if (col_valid && col_ready && rst_pix_n) begin
+      core_reset_records <= core_reset_records + 1;
+      if (core_reset_records == 1)
+        fail("more than one column record delivered during rst_core_n");
     end
   end
 
