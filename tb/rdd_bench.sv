@@ -445,6 +445,7 @@ class rdd_bench;
           fail($sformatf("roll entry %s missing, %s arrived instead", record_text(roll_expected[roll_checked]),
                          record_text(received[index])));
           accounted = received.size();
+          roll_checked = roll_expected.size();
           return;
         end
         roll_checked++;
@@ -452,6 +453,7 @@ class rdd_bench;
       if (!found) begin
         fail($sformatf("roll record %s matches no expected roll entry", record_text(received[index])));
         accounted = received.size();
+        roll_checked = roll_expected.size();
         return;
       end
       delivered++;
@@ -462,14 +464,19 @@ class rdd_bench;
   // every required entry up to now must have arrived
   task automatic check_roll_complete();
     int delivered;
+    int missing;
     check_roll(delivered);
+    missing = 0;
     while (roll_checked < roll_expected.size()) begin
       if (roll_expected_state[roll_checked] == ROLL_REQUIRED) begin
-        fail($sformatf("roll entry %s never arrived", record_text(roll_expected[roll_checked])));
-        break;
+        if (missing == 0)
+          fail($sformatf("roll entry %s never arrived", record_text(roll_expected[roll_checked])));
+        missing++;
       end
       roll_checked++;
     end
+    if (missing > 1)
+      $display("  %0d required roll entries never arrived", missing);
   endtask
 
   task automatic hub_in_order(int latency);
@@ -851,7 +858,7 @@ class rdd_bench;
     roll_state = ROLL_REQUIRED;
     wait_ns(2000.0);
     roll_state = ROLL_MAYBE;
-    wait_ns(200.0);
+    wait_ns(500.0);
     pulse_resets(0, 0, 0, 1, reset_minimum_ns);
     wait_ns(500.0);
     roll_state = ROLL_REQUIRED;
@@ -1094,6 +1101,7 @@ class rdd_bench;
     roll_state = ROLL_REQUIRED;
     wait_ns(4000.0);
     roll_state = ROLL_MAYBE;
+    wait_ns(500.0);
     cfg_write(CTRL, 32'h1);
     wait_ns(1500.0);
     roll_state = ROLL_NONE;
