@@ -61,6 +61,7 @@
       "+test=modes",
       "+test=registers",
       "+test=narrow",
+      "+test=level2",
       "+test=reorder +seed=2"
     ]
   },

@@ -683,6 +683,33 @@ class rdd_bench;
     $display("filling: a record filled to its 2^20-word end is not simulated (8.4 ms of acquisition)");
   endtask
 
+  // a record long enough for a level-2 block
+
+  task automatic test_level2();
+    hub_in_order(4);
+    sink_mode = READY_HIGH;
+    start_acquisition(0, 2);
+    set_channels(0, 0, 0, 1);
+    front_gap_percent = 0;
+    front_words_left = 264000;
+
+    // a command accepted as fine entry 255 completes level-1 block 15 and level-2 block 0
+    while (front_sent[3] < 262144)
+      @(posedge bus.clk_acq);
+    repeat (6) @(posedge bus.clk_cfg);
+    readout(make_command(3, 0.0, 4194304.0, 1));
+    while (front_words_left > 0)
+      @(posedge bus.clk_acq);
+    stop_acquisition();
+
+    readout(make_command(3, 0.0, 4194304.0, 2));
+    readout(make_command(3, 250000.0, 300000.0, 4));
+    readout(make_command(3, 3.0, 4194310.5, 1));
+    readout(make_command(3, 0.0, 1048576.0, 5));
+    readout(make_command(3, 123456.75, 262145.0, 5));
+    $display("level2: fine entries 512 to 1,023 and a record filled to 2^20 words are not simulated");
+  endtask
+
   // narrow columns, several column ends in a word
 
   task automatic test_narrow();
@@ -1354,6 +1381,7 @@ class rdd_bench;
       "modes": test_modes();
       "registers": test_registers();
       "narrow": test_narrow();
+      "level2": test_level2();
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(posedge bus.clk_pix);
