@@ -149,7 +149,6 @@ module rdd_readout_control #(
       zoom_ending <= 1'b0;
       rdo_start <= 1'b0;
       rdo_run <= 1'b0;
-      rdo_columns <= '0;
       rdo_aborted <= 1'b0;
       rdo_refused <= 1'b0;
       rdo_done_toggle <= 1'b0;
@@ -181,9 +180,6 @@ module rdd_readout_control #(
         rdo_refused <= 1'b0;
         rdo_aborted <= 1'b0;
         aborting_q <= 1'b0;
-        rdo_columns <= '0;
-      end else begin
-        rdo_columns <= rdo_columns + 12'(written);
       end
 
       if ((state_q == STARTING) && abort) begin
@@ -198,6 +194,17 @@ module rdd_readout_control #(
         rdo_aborted <= aborting_q;
         rdo_done_toggle <= !rdo_done_toggle;
       end
+    end
+  end
+
+  // records are written only while the zoom region runs, so they are counted behind its gate
+  always_ff @(posedge clk_zoom or negedge rst_n) begin
+    if (!rst_n) begin
+      rdo_columns <= '0;
+    end else if (rdo_start) begin
+      rdo_columns <= '0;
+    end else begin
+      rdo_columns <= rdo_columns + 12'(written);
     end
   end
 

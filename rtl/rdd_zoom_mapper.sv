@@ -305,44 +305,86 @@ module rdd_zoom_mapper #(
     end
   end
 
-  // pyramid entries land here even while the zoom region is stopped
+  // entries that return while the zoom region is stopped wait in a short ungated landing queue;
+  // at most three reads are in flight when the region stops, so three places suffice
+  localparam int LANDING_DEPTH = 3;
+
+  logic [LANDING_DEPTH-1:0][31:0] landing_q;
+  logic [1:0]                     landing_head_q;
+  logic [1:0]                     landing_tail_q;
+  logic [1:0]                     landing_count_q;
+  logic                           landing_push;
+  logic                           landing_pop;
+  logic                           direct_write;
+  logic [1:0]                     issue_age_q;
+
+  assign direct_write = pyr_rsp_valid && zoom_en && (landing_count_q == 2'd0);
+  assign landing_push = pyr_rsp_valid && !direct_write;
+  assign landing_pop = zoom_en && (landing_count_q != 2'd0);
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      landing_q <= '0;
+      landing_head_q <= '0;
+      landing_tail_q <= '0;
+      landing_count_q <= '0;
+      issue_age_q <= '0;
+    end else begin
+      issue_age_q <= {issue_age_q[0], pyramid_issue};
+      if (rdo_start) begin
+        landing_head_q <= '0;
+        landing_tail_q <= '0;
+        landing_count_q <= '0;
+      end else begin
+        if (landing_push) begin
+          landing_q[landing_tail_q] <= {pyr_rsp_mean, pyr_rsp_max, pyr_rsp_min};
+          landing_tail_q <= (landing_tail_q == 2'(LANDING_DEPTH - 1)) ? 2'd0 : landing_tail_q + 2'd1;
+        end
+        if (landing_pop) begin
+          landing_head_q <= (landing_head_q == 2'(LANDING_DEPTH - 1)) ? 2'd0 : landing_head_q + 2'd1;
+        end
+        landing_count_q <= landing_count_q + 2'(landing_push) - 2'(landing_pop);
+      end
+    end
+  end
+
+  // entry queue behind the zoom gate, in read order
   logic [ENTRY_DEPTH-1:0][31:0] entry_q;
   logic [2:0]                   entry_head_q;
   logic [2:0]                   entry_tail_q;
   logic [2:0]                   entry_count_q;
+  logic                         entry_push;
   logic                         entry_pop;
-  logic [1:0]                   issue_age_q;
 
-  assign entry_pop = entry_take && entry_valid && zoom_en;
+  assign entry_push = landing_pop || direct_write;
+  assign entry_pop = entry_take && entry_valid;
   assign entry_valid = entry_count_q != 3'd0;
   assign {entry_mean, entry_max, entry_min} = entry_q[entry_head_q];
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_zoom or negedge rst_n) begin
     if (!rst_n) begin
       entry_q <= '0;
       entry_head_q <= '0;
       entry_tail_q <= '0;
       entry_count_q <= '0;
-      issue_age_q <= '0;
+    end else if (rdo_start) begin
+      entry_head_q <= '0;
+      entry_tail_q <= '0;
+      entry_count_q <= '0;
     end else begin
-      issue_age_q <= {issue_age_q[0], pyramid_issue};
-      if (rdo_start) begin
-        entry_head_q <= '0;
-        entry_tail_q <= '0;
-        entry_count_q <= '0;
-      end else begin
-        if (pyr_rsp_valid) begin
-          entry_q[entry_tail_q] <= {pyr_rsp_mean, pyr_rsp_max, pyr_rsp_min};
-          entry_tail_q <= (entry_tail_q == 3'(ENTRY_DEPTH - 1)) ? 3'd0 : entry_tail_q + 3'd1;
-        end
-        if (entry_pop) begin
-          entry_head_q <= (entry_head_q == 3'(ENTRY_DEPTH - 1)) ? 3'd0 : entry_head_q + 3'd1;
-        end
-        entry_count_q <= entry_count_q + 3'(pyr_rsp_valid) - 3'(entry_pop);
+      if (entry_push) begin
+        entry_q[entry_tail_q] <= landing_pop ? landing_q[landing_head_q] : {pyr_rsp_mean, pyr_rsp_max, pyr_rsp_min};
+        entry_tail_q <= (entry_tail_q == 3'(ENTRY_DEPTH - 1)) ? 3'd0 : entry_tail_q + 3'd1;
       end
+      if (entry_pop) begin
+        entry_head_q <= (entry_head_q == 3'(ENTRY_DEPTH - 1)) ? 3'd0 : entry_head_q + 3'd1;
+      end
+      entry_count_q <= entry_count_q + 3'(entry_push) - 3'(entry_pop);
     end
   end
 
   assign pyr_inflight = (|issue_age_q) || pyr_rsp_valid;
+
+  landing_room: assert property (@(posedge clk_core) !landing_push || landing_pop || (landing_count_q != 2'(LANDING_DEPTH)));
 
 endmodule
