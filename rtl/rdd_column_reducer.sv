@@ -350,6 +350,7 @@ module rdd_column_reducer #(
   logic [31:0]           m_sum;
   logic [B-1:1][11:0]    m_small_sum;
   logic [10:0]           m_column;
+  logic [32:0]           m_recip;
 
   always_ff @(posedge clk_zoom or negedge rst_n) begin
     if (!rst_n) begin
@@ -365,6 +366,7 @@ module rdd_column_reducer #(
       m_sum <= '0;
       m_small_sum <= '0;
       m_column <= '0;
+      m_recip <= '0;
     end else if (rdo_start) begin
       open_min_q <= 8'hff;
       open_max_q <= 8'h00;
@@ -386,6 +388,7 @@ module rdd_column_reducer #(
         m_small_sum[slot] <= r3_sum[slot];
       end
       m_column <= column_q;
+      m_recip <= r3_wide[0] ? recip_wide : recip_narrow;
       if (r3_valid) begin
         column_q <= column_q + 11'(r3_count);
         if (r3_count == '0) begin
@@ -402,7 +405,6 @@ module rdd_column_reducer #(
   end
 
   // multiply 1: partial products of S times the reciprocal of its width
-  logic [32:0]        recip_first;
   logic               x1_final;
   logic [B-1:0]       x1_valid;
   logic [B-1:0][7:0]  x1_min;
@@ -411,8 +413,6 @@ module rdd_column_reducer #(
   logic [23:0]        x1_low;
   logic [23:0]        x1_high;
   logic [B-1:1][7:0]  x1_small_mean;
-
-  assign recip_first = m_wide[0] ? recip_wide : recip_narrow;
 
   always_ff @(posedge clk_zoom or negedge rst_n) begin
     if (!rst_n) begin
@@ -430,8 +430,8 @@ module rdd_column_reducer #(
       x1_min <= m_min;
       x1_max <= m_max;
       x1_column <= m_column;
-      x1_low <= 24'(({24'd0, m_sum[15:0]} * {7'd0, recip_first}) >> 16);
-      x1_high <= 24'({8'd0, m_sum[31:16]} * recip_first[23:0]);
+      x1_low <= 24'(({24'd0, m_sum[15:0]} * {7'd0, m_recip}) >> 16);
+      x1_high <= 24'({8'd0, m_sum[31:16]} * m_recip[23:0]);
       // a segment inside one word is at most 15 samples, where (S * ceil(2^16/n)) >> 16 is exact
       for (int slot = 1; slot < B; slot++) begin
         x1_small_mean[slot] <= 8'(({17'd0, m_small_sum[slot]} * {12'd0, m_wide[slot] ? recip_small_wide : recip_small_narrow}) >> 16);
@@ -487,7 +487,7 @@ module rdd_column_reducer #(
   // records leave only while running, and the gate keeps a stopped stage from repeating
   assign rec_valid = record_valid_q & {B{zoom_en && rdo_run}};
 
-  // the zoom gate runs outside the ending phase only with room for a full pass
+  // while running, the zoom gate opens only with room for a full pass
   record_room: assert property (@(posedge clk_zoom) !(|rec_valid) || rec_ready);
 
 endmodule

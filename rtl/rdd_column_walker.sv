@@ -38,7 +38,7 @@ module rdd_column_walker #(
   localparam int B = BOUNDARIES_PER_WORD;
   localparam int COUNT_BITS = $clog2(B + 1);
 
-  // position is the next sample to cover; candidate j is the 28.16 end of the open column plus j steps
+  // position is the next sample to cover, and candidate j is the 28.16 end of the open column plus j steps
   logic [24:0]      position_q;
   logic [B:0][43:0] candidate_q;
   logic [11:0]      column_q;

@@ -64,7 +64,7 @@ module rdd_zoom_mapper #(
   localparam int QUEUE_DEPTH = 5;
   localparam int ENTRY_DEPTH = 5;
 
-  // setup: step multiples, first column end, level of each width
+  // setup: step multiples and the level of each column width
   logic [3:0]           setup_count_q;
   logic [43:0]          multiple_sum_q;
   logic [B:1][43:0]     step_multiple_q;
@@ -232,7 +232,7 @@ module rdd_zoom_mapper #(
     end
   end
 
-  // request port register, ungated; the hub's ready goes straight into its advance
+  // ungated request port register, advanced straight from the hub's ready
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       rd_req_valid <= 1'b0;
@@ -305,8 +305,8 @@ module rdd_zoom_mapper #(
     end
   end
 
-  // entries that return while the zoom region is stopped wait in a short ungated landing queue;
-  // at most three reads are in flight when the region stops, so three places suffice
+  // Entries that return while the zoom region is stopped wait in a short ungated landing queue.
+  // At most three reads are in flight when the region stops, so three places suffice.
   localparam int LANDING_DEPTH = 3;
 
   logic [LANDING_DEPTH-1:0][31:0] landing_q;
