@@ -188,7 +188,7 @@ module rdd_column_reducer #(
       r1_min <= scan1_min;
       r1_max <= scan1_max;
       for (int lane = 0; lane < 16; lane++) begin
-        r1_sum[lane] <= scan1_sum[lane][9:0];
+        r1_sum[lane] <= 10'(scan1_sum[lane]);
       end
       r1_flag <= scan1_flag;
       r1_select <= s0_select;
@@ -488,6 +488,8 @@ module rdd_column_reducer #(
   assign rec_valid = record_valid_q & {B{zoom_en && rdo_run}};
 
   // while running, the zoom gate opens only with room for a full pass
-  record_room: assert property (@(posedge clk_zoom) !(|rec_valid) || rec_ready);
+  always_ff @(posedge clk_zoom) begin
+    record_room: assert (!(|rec_valid) || rec_ready);
+  end
 
 endmodule

@@ -73,7 +73,7 @@ module rdd_column_walker #(
     end
     word_end = {position_q[24:4] + 21'd1, 4'd0};
     for (int index = 0; index <= B; index++) begin
-      end_sample[index] = candidate_q[index][43:16];
+      end_sample[index] = 28'(candidate_q[index] >> 16);
       deliverable[index] = (end_sample[index] <= {3'd0, sample_limit})
                            && (({1'b0, column_q} + 13'(index + 1)) <= {1'b0, columns});
       in_word[index] = end_sample[index] <= {3'd0, word_end};
@@ -98,11 +98,11 @@ module rdd_column_walker #(
     more = (ends == COUNT_BITS'(B)) && deliverable[B] && in_word[B];
     raw_final = !deliverable[ends];
     for (int index = 0; index < B; index++) begin
-      end_lane[index] = end_sample[index][3:0] - 4'd1;
+      end_lane[index] = 4'(end_sample[index]) - 4'd1;
     end
     end_wide[0] = end_sample[0][0] ^ start_odd_q ^ step_odd;
     for (int index = 1; index < B; index++) begin
-      end_wide[index] = end_sample[index][0] ^ end_sample[index-1][0] ^ step_odd;
+      end_wide[index] = 1'(end_sample[index]) ^ 1'(end_sample[index-1]) ^ step_odd;
     end
     raw_last = 4'd15;
     if (more) begin
@@ -252,7 +252,7 @@ module rdd_column_walker #(
         position_q <= more ? end_sample[B-1][24:0] : word_end;
         column_q <= column_q + 12'(ends);
         if (ends != '0) begin
-          start_odd_q <= end_sample[ends-COUNT_BITS'(1)][0];
+          start_odd_q <= 1'(end_sample[ends-COUNT_BITS'(1)]);
         end
       end
     end else if (take) begin

@@ -385,6 +385,8 @@ module rdd_zoom_mapper #(
 
   assign pyr_inflight = (|issue_age_q) || pyr_rsp_valid;
 
-  landing_room: assert property (@(posedge clk_core) !landing_push || landing_pop || (landing_count_q != 2'(LANDING_DEPTH)));
+  always_ff @(posedge clk_core) begin
+    landing_room: assert (!landing_push || landing_pop || (landing_count_q != 2'(LANDING_DEPTH)));
+  end
 
 endmodule
