@@ -8,6 +8,7 @@ module rdd_clock_control (
   input  logic acq_running_core,
   input  logic entry_fifo_not_empty,
   input  logic pyr_busy,
+  input  logic pyr_read_pending,
   input  logic zoom_active,
   input  logic zoom_ending,
   input  logic out_room,
@@ -36,7 +37,7 @@ module rdd_clock_control (
   logic output_en;
 
   assign acq_en = acq_on;
-  assign pyramid_en = acq_running_core || entry_fifo_not_empty || pyr_busy;
+  assign pyramid_en = acq_running_core || entry_fifo_not_empty || pyr_busy || pyr_read_pending;
   assign zoom_en = zoom_active && (out_room || zoom_ending);
   assign output_en = roll_core || zoom_active || out_pending;
 

@@ -22,6 +22,7 @@ module rdd_pyramid_bank (
   input  logic [1:0]  pyr_rd_channel,
   input  logic [9:0]  pyr_rd_index,
 
+  output logic        read_pending,
   output logic        pyr_rsp_valid,
   output logic [7:0]  pyr_rsp_min,
   output logic [7:0]  pyr_rsp_max,
@@ -226,7 +227,8 @@ module rdd_pyramid_bank (
     .dout(coarse_mean_dout)
   );
 
-  // read capture right at the macro pins, ungated; the outputs hold between reads
+  // read capture right at the macro pins, behind the pyramid gate, which a read in
+  // flight holds open; the macro outputs hold between reads
   logic [63:0] lo_minmax_q;
   logic [63:0] lo_mean_q;
   logic [63:0] hi_minmax_q;
@@ -234,7 +236,7 @@ module rdd_pyramid_bank (
   logic [63:0] coarse_minmax_q;
   logic [47:0] coarse_mean_q;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_pyramid or negedge rst_n) begin
     if (!rst_n) begin
       lo_minmax_q <= '0;
       lo_mean_q <= '0;
@@ -287,6 +289,8 @@ module rdd_pyramid_bank (
   end
 
   logic [15:0] minmax;
+
+  assign read_pending = access_valid_q;
 
   always_comb begin
     minmax = coarse_minmax_q[16*response_lane_q +: 16];

@@ -140,49 +140,7 @@ module tipton_rdd #(
   assign rst_entry_acq_n = rst_acq_sync_n & rst_core_acq_n;
   assign rst_output_pix_n = rst_pix_sync_n & rst_core_pix_n;
 
-  // clocks and regional gates
-  logic gclk_acq;
-  logic gclk_pyramid;
-  logic gclk_zoom;
-  logic gclk_output;
-  logic acq_en;
-  logic pyramid_en;
-  logic zoom_en;
-  logic acq_on;
-  logic acq_running_core;
-  logic entry_fifo_not_empty;
-  logic pyr_busy;
-  logic zoom_active;
-  logic zoom_ending;
-  logic out_room;
-  logic out_pending;
-  logic roll_core;
-
-  rdd_clock_control u_clock_control (
-    .clk_core(clk_core),
-    .clk_acq(clk_acq),
-    .rst_n(rst_core_sync_n),
-    .test_mode(test_mode),
-    .acq_on(acq_on),
-    .acq_running_core(acq_running_core),
-    .entry_fifo_not_empty(entry_fifo_not_empty),
-    .pyr_busy(pyr_busy),
-    .zoom_active(zoom_active),
-    .zoom_ending(zoom_ending),
-    .out_room(out_room),
-    .out_pending(out_pending),
-    .cfg_roll(cfg_roll),
-    .roll_core(roll_core),
-    .acq_en(acq_en),
-    .pyramid_en(pyramid_en),
-    .zoom_en(zoom_en),
-    .gclk_acq(gclk_acq),
-    .gclk_pyramid(gclk_pyramid),
-    .gclk_zoom(gclk_zoom),
-    .gclk_output(gclk_output)
-  );
-
-  // registers
+  // register fields and status
   logic              cfg_run;
   logic              cfg_roll;
   logic [15:0]       roll_width;
@@ -211,6 +169,51 @@ module tipton_rdd #(
   logic              index_error;
   logic              overrun_clear_toggle;
 
+  // clocks and regional gates
+  logic gclk_acq;
+  logic gclk_pyramid;
+  logic gclk_zoom;
+  logic gclk_output;
+  logic acq_en;
+  logic pyramid_en;
+  logic zoom_en;
+  logic acq_on;
+  logic acq_running_core;
+  logic entry_fifo_not_empty;
+  logic pyr_busy;
+  logic pyr_read_pending;
+  logic zoom_active;
+  logic zoom_ending;
+  logic out_room;
+  logic out_pending;
+  logic roll_core;
+
+  rdd_clock_control u_clock_control (
+    .clk_core(clk_core),
+    .clk_acq(clk_acq),
+    .rst_n(rst_core_sync_n),
+    .test_mode(test_mode),
+    .acq_on(acq_on),
+    .acq_running_core(acq_running_core),
+    .entry_fifo_not_empty(entry_fifo_not_empty),
+    .pyr_busy(pyr_busy),
+    .pyr_read_pending(pyr_read_pending),
+    .zoom_active(zoom_active),
+    .zoom_ending(zoom_ending),
+    .out_room(out_room),
+    .out_pending(out_pending),
+    .cfg_roll(cfg_roll),
+    .roll_core(roll_core),
+    .acq_en(acq_en),
+    .pyramid_en(pyramid_en),
+    .zoom_en(zoom_en),
+    .gclk_acq(gclk_acq),
+    .gclk_pyramid(gclk_pyramid),
+    .gclk_zoom(gclk_zoom),
+    .gclk_output(gclk_output)
+  );
+
+  // registers
   rdd_regs #(
     .BOUNDARIES_PER_WORD(B)
   ) u_regs (
@@ -393,6 +396,7 @@ module tipton_rdd #(
     .pyr_rd_level(pyr_rd_level),
     .pyr_rd_channel(pyr_rd_channel),
     .pyr_rd_index(pyr_rd_index),
+    .read_pending(pyr_read_pending),
     .pyr_rsp_valid(pyr_rsp_valid),
     .pyr_rsp_min(pyr_rsp_min),
     .pyr_rsp_max(pyr_rsp_max),
