@@ -199,7 +199,7 @@ module rdd_column_reducer #(
     end
   end
 
-  // reduction 2: spans of four and eight lanes
+  // reduction 2: spans of four and eight lanes, then the segment select
   logic [15:0][7:0]  scan2_min;
   logic [15:0][7:0]  scan2_max;
   logic [15:0][11:0] scan2_sum;
@@ -226,15 +226,17 @@ module rdd_column_reducer #(
     end
   end
 
+  // each segment's result sits at its last lane, and the tail's at lane 15
   logic                  r2_valid;
   logic                  r2_pyramid;
   logic [1:0]            r2_level;
   logic [15:0]           r2_mean;
-  logic [15:0][7:0]      r2_min;
-  logic [15:0][7:0]      r2_max;
-  logic [15:0][11:0]     r2_sum;
-  logic [B-1:0][3:0]     r2_select;
-  logic                  r2_tail_valid;
+  logic [B-1:0][7:0]     r2_min;
+  logic [B-1:0][7:0]     r2_max;
+  logic [B-1:0][11:0]    r2_sum;
+  logic [7:0]            r2_tail_min;
+  logic [7:0]            r2_tail_max;
+  logic [11:0]           r2_tail_sum;
   logic [COUNT_BITS-1:0] r2_count;
   logic [B-1:0]          r2_wide;
   logic                  r2_final;
@@ -248,8 +250,9 @@ module rdd_column_reducer #(
       r2_min <= '0;
       r2_max <= '0;
       r2_sum <= '0;
-      r2_select <= '0;
-      r2_tail_valid <= 1'b0;
+      r2_tail_min <= '0;
+      r2_tail_max <= '0;
+      r2_tail_sum <= '0;
       r2_count <= '0;
       r2_wide <= '0;
       r2_final <= 1'b0;
@@ -258,25 +261,39 @@ module rdd_column_reducer #(
       r2_pyramid <= r1_pyramid;
       r2_level <= r1_level;
       r2_mean <= r1_mean;
-      r2_min <= scan2_min;
-      r2_max <= scan2_max;
-      r2_sum <= scan2_sum;
-      r2_select <= r1_select;
-      r2_tail_valid <= r1_tail_valid;
+      for (int slot = 0; slot < B; slot++) begin
+        r2_min[slot] <= scan2_min[r1_select[slot]];
+        r2_max[slot] <= scan2_max[r1_select[slot]];
+        r2_sum[slot] <= scan2_sum[r1_select[slot]];
+      end
+      r2_tail_min <= r1_tail_valid ? scan2_min[15] : 8'hff;
+      r2_tail_max <= r1_tail_valid ? scan2_max[15] : 8'h00;
+      r2_tail_sum <= r1_tail_valid ? scan2_sum[15] : 12'd0;
       r2_count <= r1_count;
       r2_wide <= r1_wide;
       r2_final <= r1_final;
     end
   end
 
-  // reduction 3: each segment's result sits at its last lane
+  // reduction 3: the first segment's sum, or a pyramid entry's mean scaled to a sum
+  logic [31:0] head_sum;
+
+  always_comb begin
+    head_sum = {20'd0, r2_sum[0]};
+    if (r2_pyramid) begin
+      case (r2_level)
+        2'd1: head_sum = {10'd0, r2_mean, 6'd0};
+        2'd2: head_sum = {6'd0, r2_mean[11:0], 14'd0};
+        default: head_sum = {2'd0, r2_mean[11:0], 18'd0};
+      endcase
+    end
+  end
+
   logic                  r3_valid;
-  logic                  r3_pyramid;
-  logic [1:0]            r3_level;
-  logic [15:0]           r3_mean;
   logic [B-1:0][7:0]     r3_min;
   logic [B-1:0][7:0]     r3_max;
-  logic [B-1:0][11:0]    r3_sum;
+  logic [31:0]           r3_head_sum;
+  logic [B-1:1][11:0]    r3_sum;
   logic [7:0]            r3_tail_min;
   logic [7:0]            r3_tail_max;
   logic [11:0]           r3_tail_sum;
@@ -287,11 +304,9 @@ module rdd_column_reducer #(
   always_ff @(posedge clk_zoom or negedge rst_n) begin
     if (!rst_n) begin
       r3_valid <= 1'b0;
-      r3_pyramid <= 1'b0;
-      r3_level <= '0;
-      r3_mean <= '0;
       r3_min <= '0;
       r3_max <= '0;
+      r3_head_sum <= '0;
       r3_sum <= '0;
       r3_tail_min <= '0;
       r3_tail_max <= '0;
@@ -301,17 +316,15 @@ module rdd_column_reducer #(
       r3_final <= 1'b0;
     end else begin
       r3_valid <= r2_valid && !rdo_start;
-      r3_pyramid <= r2_pyramid;
-      r3_level <= r2_level;
-      r3_mean <= r2_mean;
-      for (int slot = 0; slot < B; slot++) begin
-        r3_min[slot] <= r2_min[r2_select[slot]];
-        r3_max[slot] <= r2_max[r2_select[slot]];
-        r3_sum[slot] <= r2_sum[r2_select[slot]];
+      r3_min <= r2_min;
+      r3_max <= r2_max;
+      r3_head_sum <= head_sum;
+      for (int slot = 1; slot < B; slot++) begin
+        r3_sum[slot] <= r2_sum[slot];
       end
-      r3_tail_min <= r2_tail_valid ? r2_min[15] : 8'hff;
-      r3_tail_max <= r2_tail_valid ? r2_max[15] : 8'h00;
-      r3_tail_sum <= r2_tail_valid ? r2_sum[15] : 12'd0;
+      r3_tail_min <= r2_tail_min;
+      r3_tail_max <= r2_tail_max;
+      r3_tail_sum <= r2_tail_sum;
       r3_count <= r2_count;
       r3_wide <= r2_wide;
       r3_final <= r2_final;
@@ -323,23 +336,14 @@ module rdd_column_reducer #(
   logic [7:0]  open_max_q;
   logic [31:0] open_sum_q;
   logic [10:0] column_q;
-  logic [31:0] head_sum;
   logic [7:0]  merged_min;
   logic [7:0]  merged_max;
   logic [31:0] merged_sum;
 
   always_comb begin
-    head_sum = {20'd0, r3_sum[0]};
-    if (r3_pyramid) begin
-      case (r3_level)
-        2'd1: head_sum = {10'd0, r3_mean, 6'd0};
-        2'd2: head_sum = {6'd0, r3_mean[11:0], 14'd0};
-        default: head_sum = {2'd0, r3_mean[11:0], 18'd0};
-      endcase
-    end
     merged_min = minimum(open_min_q, r3_min[0]);
     merged_max = maximum(open_max_q, r3_max[0]);
-    merged_sum = open_sum_q + head_sum;
+    merged_sum = open_sum_q + r3_head_sum;
   end
 
   logic                  m_final;
