@@ -305,8 +305,8 @@ module rdd_zoom_mapper #(
     end
   end
 
-  // Entries that return while the zoom region is stopped wait in a short ungated landing queue.
-  // At most three reads are in flight when the region stops, so three places suffice.
+  // entries that return while the zoom region is stopped wait in a short ungated landing queue,
+  // and at most three reads are in flight when the region stops, so three places suffice
   localparam int LANDING_DEPTH = 3;
 
   logic [LANDING_DEPTH-1:0][31:0] landing_q;
