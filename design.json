@@ -12,6 +12,8 @@
     "rtl/rdd_acq_reducer.sv",
     "rtl/rdd_pyramid_writer.sv",
     "rtl/rdd_pyramid_bank.sv",
+    "rtl/rdd_reciprocal.sv",
+    "rtl/rdd_column_walker.sv",
     "rtl/rdd_readout_control.sv",
     "rtl/rdd_zoom_mapper.sv",
     "rtl/rdd_reorder_buffer.sv",
@@ -23,16 +25,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.5106, "target_ns": 8.5106},
-    {"port": "clk_cfg", "period_ns": 17.0213, "target_ns": 17.0213},
-    {"port": "clk_acq", "period_ns": 8.0, "target_ns": 8.0},
-    {"port": "clk_pix", "period_ns": 13.468, "target_ns": 13.468}
+    {
+      "port": "clk_core",
+      "period_ns": 8.5106,
+      "target_ns": 8.5106
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 17.0213,
+      "target_ns": 17.0213
+    },
+    {
+      "port": "clk_acq",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    },
+    {
+      "port": "clk_pix",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_acq_n", "active": "low", "sync": false},
-    {"port": "rst_pix_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_acq_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_pix_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tipton_rdd_tb",
@@ -74,7 +108,18 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tipton_rdd_func.sdc"]},
-  "goal": {"figure": "bench_items_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tipton_rdd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_items_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
