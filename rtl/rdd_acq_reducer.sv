@@ -319,17 +319,8 @@ module rdd_acq_reducer (
     logic [39:0] roll_product;
   } channel_state_t;
 
-  localparam channel_state_t CLEARED = '{
-    count: '0,
-    fine_min: '1,
-    fine_max: '0,
-    fine_sum: '0,
-    roll_count: '0,
-    roll_column: '0,
-    roll_min: '1,
-    roll_max: '0,
-    roll_product: '0
-  };
+  // count, fine min, max and sum, roll count, column, min, max and product
+  localparam channel_state_t CLEARED = {21'd0, 8'hff, 8'h00, 22'd0, 16'd0, 11'd0, 8'hff, 8'h00, 40'd0};
 
   // the state of the word's channel is selected a cycle ahead, so that no channel
   // multiplexer sits in the accumulation loop

@@ -143,16 +143,17 @@ module rdd_pyramid_bank (
   logic [2:0][63:0] mask16;
   logic [47:0]      mask12;
 
-  always_comb begin
-    for (int group = 0; group < 3; group++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        mask16[group][16*lane +: 16] = {16{lane_q[group][lane]}};
-      end
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      mask12[12*lane +: 12] = {12{lane_q[COARSE][lane]}};
-    end
-  end
+  logic [3:0] lane_lo;
+  logic [3:0] lane_hi;
+  logic [3:0] lane_coarse;
+
+  assign lane_lo = lane_q[LO];
+  assign lane_hi = lane_q[HI];
+  assign lane_coarse = lane_q[COARSE];
+  assign mask16[LO] = {{16{lane_lo[3]}}, {16{lane_lo[2]}}, {16{lane_lo[1]}}, {16{lane_lo[0]}}};
+  assign mask16[HI] = {{16{lane_hi[3]}}, {16{lane_hi[2]}}, {16{lane_hi[1]}}, {16{lane_hi[0]}}};
+  assign mask16[COARSE] = {{16{lane_coarse[3]}}, {16{lane_coarse[2]}}, {16{lane_coarse[1]}}, {16{lane_coarse[0]}}};
+  assign mask12 = {{12{lane_coarse[3]}}, {12{lane_coarse[2]}}, {12{lane_coarse[1]}}, {12{lane_coarse[0]}}};
 
   logic [63:0] lo_minmax_dout;
   logic [63:0] lo_mean_dout;

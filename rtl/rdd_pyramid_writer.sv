@@ -75,7 +75,11 @@ module rdd_pyramid_writer (
     end else begin
       case (state_q)
         CLEAR: begin
-          state_next = cfg_run ? WAIT_DROP : EMPTY;
+          if (cfg_run) begin
+            state_next = WAIT_DROP;
+          end else begin
+            state_next = EMPTY;
+          end
         end
         WAIT_DROP: begin
           if (!cfg_run) begin
@@ -139,15 +143,23 @@ module rdd_pyramid_writer (
     .q(word_count_sync)
   );
 
+  function automatic logic [20:0] from_gray(input logic [20:0] gray);
+    logic [20:0] value;
+    for (int i = 0; i < 21; i++) begin
+      value[i] = ^(gray >> i);
+    end
+    return value;
+  endfunction
+
   always_ff @(posedge clk_pyramid or negedge rst_n) begin
     if (!rst_n) begin
       pub_words <= '0;
-    end else begin
+    end else if (publish) begin
       for (int c = 0; c < 4; c++) begin
-        for (int i = 0; i < 21; i++) begin
-          pub_words[c][i] <= publish && (^(word_count_sync[c] >> i));
-        end
+        pub_words[c] <= from_gray(word_count_sync[c]);
       end
+    end else begin
+      pub_words <= '0;
     end
   end
 
@@ -235,6 +247,11 @@ module rdd_pyramid_writer (
   logic       coarse_any;
   logic [1:0] grant_lane;
   logic       grant_l2;
+  logic [11:0] grant_l1_mean;
+  logic [11:0] grant_l2_mean;
+
+  assign grant_l1_mean = 12'(l1_sum_q[grant_lane] >> 8);
+  assign grant_l2_mean = 12'(l2_sum_q[grant_lane] >> 12);
 
   assign coarse_request = {l2_pending_q, l1_pending_q};
   assign coarse_any = |coarse_request;
@@ -354,7 +371,7 @@ module rdd_pyramid_writer (
       wr_coarse_lane <= grant_lane;
       wr_coarse_addr <= grant_l2 ? {5'b10000, l2_index_q[grant_lane]} : {1'b0, l1_index_q[grant_lane]};
       wr_coarse_minmax <= grant_l2 ? {l2_max_q[grant_lane], l2_min_q[grant_lane]} : {l1_max_q[grant_lane], l1_min_q[grant_lane]};
-      wr_coarse_mean <= grant_l2 ? l2_sum_q[grant_lane][23:12] : l1_sum_q[grant_lane][19:8];
+      wr_coarse_mean <= grant_l2 ? grant_l2_mean : grant_l1_mean;
 
       fine_pub_q <= wr_fine_valid && !clear;
       fine_pub_lane_q <= wr_fine_lane;

@@ -209,11 +209,7 @@ module rdd_regs #(
   assign acq_reset_seen = acq_alive_q && !acq_alive;
   assign pix_reset_seen = pix_alive_q && !pix_alive;
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      record_full[c] = pub_words[c][20];
-    end
-  end
+  assign record_full = {pub_words[3][20], pub_words[2][20], pub_words[1][20], pub_words[0][20]};
 
   // the readout toggles are compared four stages late, after the synchronized clk_core
   // reset has had time to mask the change that the reset itself makes
