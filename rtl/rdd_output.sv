@@ -140,8 +140,8 @@ module rdd_output #(
 
   assign roll_overrun_event = |overrun_hold_q;
 
-  // column port; a record already offered stays through a clk_core reset, so that
-  // the renderer never sees it withdrawn
+  // column port, where a record already offered stays through a clk_core reset so
+  // that the renderer never sees it withdrawn
   assign fifo_ready = !col_valid || col_ready;
 
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin

@@ -228,8 +228,8 @@ module rdd_pyramid_bank (
     .dout(coarse_mean_dout)
   );
 
-  // read capture right at the macro pins, behind the pyramid gate, which a read in
-  // flight holds open; the macro outputs hold between reads
+  // read data is captured right at the macro pins behind the pyramid gate, which a
+  // read in flight holds open, and the macro outputs hold between reads
   logic [63:0] lo_minmax_q;
   logic [63:0] lo_mean_q;
   logic [63:0] hi_minmax_q;

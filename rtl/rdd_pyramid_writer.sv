@@ -236,8 +236,8 @@ module rdd_pyramid_writer (
   assign l1_last = in_index[3:0] == 4'hf;
   assign l2_last = in_index[7:0] == 8'hff;
 
-  // a completed block stays in its accumulator until the coarse macros take it; the
-  // next entry of the same channel is at least 1,024 clk_acq cycles behind
+  // a completed block stays in its accumulator until the coarse macros take it, which
+  // is long before the next entry of its channel, at least 1,024 clk_acq cycles behind
   logic [3:0] l1_pending_q;
   logic [3:0] l2_pending_q;
   logic [3:0][5:0] l1_index_q;

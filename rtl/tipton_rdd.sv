@@ -133,8 +133,8 @@ module tipton_rdd #(
     .rst_out_n(rst_cfg_sync_n)
   );
 
-  // both sides of each FIFO are cleared by a reset of either of its clocks; the resets
-  // are combined after their synchronizers, so each raw reset feeds synchronizers only
+  // both sides of each FIFO are cleared by a reset of either of its clocks, combined
+  // after the synchronizers so that each raw reset feeds synchronizers only
   assign rst_entry_core_n = rst_core_sync_n & rst_acq_core_n;
   assign rst_output_core_n = rst_core_sync_n & rst_pix_core_n;
   assign rst_entry_acq_n = rst_acq_sync_n & rst_core_acq_n;
