@@ -180,6 +180,7 @@ class rdd_bench;
     front_end_idle();
     repeat (4) @(posedge bus.clk_acq);
     cfg_write(CTRL, 32'h0);
+    expect_register(STATUS, 32'hF, 32'h0, "STATUS after a stop");
     front_recording = 0;
     settle();
   endtask
@@ -250,6 +251,12 @@ class rdd_bench;
       fail($sformatf("command refused: channel %0d, %0d columns", command.channel, command.columns));
     else if (!status[16] && !events[0])
       fail("GO neither accepted nor refused within 8 clk_cfg cycles");
+    else if (!events[0]) begin
+      cfg_read(STATUS, status);
+      cfg_read(EVENTS, events);
+      if (!status[2] && !events[0])
+        fail("STATUS.READOUT_ACTIVE low during a readout");
+    end
   endtask
 
   // Compares the records and raw reads of one readout with the model, for
@@ -387,6 +394,7 @@ class rdd_bench;
     cfg_read(READOUT_STATUS, data);
     if (data[16])
       fail("READOUT_STATUS.ACTIVE still high after READOUT_DONE");
+    expect_register(STATUS, 32'h4, 32'h0, "STATUS.READOUT_ACTIVE after READOUT_DONE");
     if (expect_abort != 2 && data[17] != expect_abort[0])
       fail($sformatf("READOUT_STATUS.ABORTED is %0d, wanted %0d", data[17], expect_abort));
     readout.aborted = data[17];
@@ -683,31 +691,38 @@ class rdd_bench;
     $display("filling: a record filled to its 2^20-word end is not simulated (8.4 ms of acquisition)");
   endtask
 
-  // a record long enough for a level-2 block
+  // a record long enough for two level-2 blocks and the upper fine macros
 
   task automatic test_level2();
     hub_in_order(4);
     sink_mode = READY_HIGH;
+    front_pattern_words = 262144;
     start_acquisition(0, 2);
-    set_channels(0, 0, 0, 1);
+    set_channels(1, 0, 0, 0);
     front_gap_percent = 0;
-    front_words_left = 264000;
+    front_words_left = 540000;
 
     // a command accepted as fine entry 255 completes level-1 block 15 and level-2 block 0
-    while (front_sent[3] < 262144)
+    while (front_sent[0] < 262144)
       @(posedge bus.clk_acq);
     repeat (6) @(posedge bus.clk_cfg);
-    readout(make_command(3, 0.0, 4194304.0, 1));
+    readout(make_command(0, 0.0, 4194304.0, 1));
     while (front_words_left > 0)
       @(posedge bus.clk_acq);
     stop_acquisition();
+    front_pattern_words = 0;
 
-    readout(make_command(3, 0.0, 4194304.0, 2));
-    readout(make_command(3, 250000.0, 300000.0, 4));
-    readout(make_command(3, 3.0, 4194310.5, 1));
-    readout(make_command(3, 0.0, 1048576.0, 5));
-    readout(make_command(3, 123456.75, 262145.0, 5));
-    $display("level2: fine entries 512 to 1,023 and a record filled to 2^20 words are not simulated");
+    // level-2 block 0 reads 100, its level-1 blocks would give 99
+    readout(make_command(0, 0.0, 4194304.0, 3));
+    readout(make_command(0, 250000.0, 300000.0, 4));
+    readout(make_command(0, 3.0, 4194310.5, 2));
+    readout(make_command(0, 0.0, 1048576.0, 9));
+    readout(make_command(0, 123456.75, 262145.0, 3));
+
+    // fine entries on both sides of the boundary between the macro pairs
+    readout(make_command(0, 16384.0 * 500, 16384.0, 40));
+    readout(make_command(0, 16384.0 * 508 + 5.5, 65536.25, 2));
+    $display("level2: a record filled to 2^20 words is not simulated");
   endtask
 
   // narrow columns, several column ends in a word
@@ -1159,6 +1174,13 @@ class rdd_bench;
     cfg_write(CTRL, 32'h0);
     readout(make_command(2, 0.0, 40.0, 200));
 
+    // words while acquisition is stopped are ignored
+    set_channels(1, 1, 1, 1);
+    front_words_left = 300;
+    while (front_words_left > 0)
+      @(posedge bus.clk_acq);
+    settle();
+
     // a stop during a readout
     start_acquisition(0, 2);
     set_channels(1, 0, 0, 0);
@@ -1233,7 +1255,8 @@ class rdd_bench;
     if (bus.cfg_irq)
       fail("cfg_irq high after reset");
 
-    // byte strobes
+    // byte strobes, with address and data presented apart
+    cfg_split = 6;
     foreach (writable[index]) begin
       logic [31:0] value;
       value = writable[index].reset;
@@ -1254,6 +1277,7 @@ class rdd_bench;
                         $sformatf("write 0x%08h strobe %b", written, strobe));
       end
     end
+    cfg_split = 0;
     cfg_write(IRQ_ENABLE, 32'h0);
     cfg_write(CTRL, 32'h2, 4'h0);
     expect_register(CTRL, 32'hFFFFFFFF, 32'h0, "CTRL after a write without strobes");
@@ -1344,6 +1368,33 @@ class rdd_bench;
       fail("cfg_irq high after its event was cleared");
     cfg_write(IRQ_ENABLE, 32'h0);
 
+    // a write whose data comes late must not act on the data bus's old value
+    program_command(make_command(2, 0.0, 16.0, 0));
+    cfg_write(CMD_GO, 32'h1);
+    wait_register(EVENTS, CMD_REFUSED, CMD_REFUSED, 2000.0, "CMD_REFUSED");
+    for (int order = 1; order <= 2; order++) begin
+      int raised;
+      cfg_write(ROLL_WIDTH, 32'hFFFFFFFF);
+      cfg_split = 6;
+      cfg_split_order = order;
+      raised = 0;
+      fork
+        cfg_write(IRQ_ENABLE, 32'h0);
+      join_none
+      repeat (20) begin
+        @(posedge bus.clk_cfg);
+        if (bus.cfg_irq)
+          raised++;
+      end
+      if (raised > 0)
+        fail($sformatf("cfg_irq rose during a write of 0 to IRQ_ENABLE, %s first",
+                       order == 1 ? string'("address") : string'("data")));
+      cfg_split = 0;
+      cfg_split_order = 0;
+      expect_register(IRQ_ENABLE, 32'hFFFFFFFF, 32'h0, "IRQ_ENABLE after a split write");
+    end
+    cfg_write(EVENTS, 32'h3F);
+
     // GO and ABORT in one write: on an idle block the GO stands alone
     issue_readout(legal, result, 32'h3);
     finish_readout(result, 0, 50000.0);
@@ -1387,6 +1438,8 @@ class rdd_bench;
     repeat (20) @(posedge bus.clk_pix);
     check_no_stray("at the end");
     expect_index_clean();
+    expect_register(STATUS, 32'hF0, 32'h0, "RECORD_FULL in STATUS without a full record");
+    expect_register(EVENTS, 32'h20, 32'h0, "RECORD_FULL event without a full record");
     finish_bench();
   endtask
 

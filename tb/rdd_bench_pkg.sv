@@ -101,6 +101,10 @@ package rdd_bench_pkg;
   bit              cfg_cut[int];
   longint unsigned cfg_done_cycle[int];
   int              cfg_response_stall = 0;
+  // a write may present its address and data apart: longest gap in cycles, and
+  // the order (0 either, 1 address first, 2 data first)
+  int              cfg_split = 0;
+  int              cfg_split_order = 0;
 
   // front end
   int              front_words_left = 0;
@@ -108,6 +112,7 @@ package rdd_bench_pkg;
   int              front_channel_weight[4] = '{default: 1};
   bit              front_recording = 0;
   int              front_sent[4] = '{default: 0};
+  int              front_pattern_words = 0;
   logic [5:0]      raw_base = '0;
 
   // roll expectation: 0 none, 1 may be delivered, 2 must be delivered

@@ -29,6 +29,10 @@ module rdd_cfg_master (
   bit  address_done = 0;
   bit  data_done = 0;
   int  reset_edges = 0;
+  int  split_wait = 0;
+  bit  data_later = 0;
+  logic [31:0] held_data = '0;
+  logic [3:0]  held_strobe = '0;
 
   initial begin
     cfg_awvalid = 1'b0;
@@ -50,6 +54,7 @@ module rdd_cfg_master (
     state = IDLE;
     address_done = 0;
     data_done = 0;
+    split_wait = 0;
   endfunction
 
   always @(posedge clk) begin
@@ -107,17 +112,38 @@ module rdd_cfg_master (
       complete('0, 1);
     end
 
+    // second half of a split write
+    if (state == WRITE && split_wait > 0) begin
+      split_wait--;
+      if (split_wait == 0) begin
+        if (data_later) begin
+          cfg_wvalid <= 1'b1;
+          cfg_wdata <= held_data;
+          cfg_wstrb <= held_strobe;
+        end else begin
+          cfg_awvalid <= 1'b1;
+        end
+      end
+    end
+
     // next access
     if (state == IDLE && cfg_queue.size() > 0 && cfg_completed < cfg_tickets) begin
       access_t access;
       access = cfg_queue.pop_front();
       if (access.write) begin
         state = WRITE;
-        cfg_awvalid <= 1'b1;
+        split_wait = (cfg_split > 0) ? int'($urandom_range(cfg_split, 1)) : 0;
+        data_later = (cfg_split_order == 0) ? ($urandom_range(1) == 0) : (cfg_split_order == 1);
+        held_data = access.data;
+        held_strobe = access.strobe;
         cfg_awaddr <= access.address;
-        cfg_wvalid <= 1'b1;
-        cfg_wdata <= access.data;
-        cfg_wstrb <= access.strobe;
+        if (split_wait == 0 || data_later)
+          cfg_awvalid <= 1'b1;
+        if (split_wait == 0 || !data_later) begin
+          cfg_wvalid <= 1'b1;
+          cfg_wdata <= access.data;
+          cfg_wstrb <= access.strobe;
+        end
       end else begin
         state = READ;
         cfg_arvalid <= 1'b1;

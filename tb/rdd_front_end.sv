@@ -55,13 +55,31 @@ module rdd_front_end (
     return data;
   endfunction
 
+  // A level-2 block whose mean differs by one from the mean of its 16 level-1
+  // blocks: samples are 100, with one sample of 99 in the first fine entry of
+  // level-1 blocks 0 to 14 and 1,984 samples of 101 in fine entry 240.
+  function automatic word_t pattern_word(int word);
+    word_t data;
+    int fine;
+    fine = word / 1024;
+    data = {16{8'd100}};
+    if (fine % 16 == 0 && fine < 240 && word % 1024 == 0)
+      data[7:0] = 8'd99;
+    if (fine == 240 && word % 1024 < 124)
+      data = {16{8'd101}};
+    return data;
+  endfunction
+
   always @(posedge clk) begin
     acq_valid <= 1'b0;
     if (front_words_left > 0 && $urandom_range(99) >= front_gap_percent) begin
       int channel;
       word_t data;
       channel = pick_channel();
-      data = next_word(channel);
+      if (front_recording && front_sent[channel] < front_pattern_words)
+        data = pattern_word(front_sent[channel]);
+      else
+        data = next_word(channel);
       acq_valid <= 1'b1;
       acq_channel <= 2'(channel);
       acq_data <= data;

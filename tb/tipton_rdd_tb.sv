@@ -179,7 +179,7 @@ module tipton_rdd_tb;
       "workload": watchdog_ns = 1500000.0;
       "reset_min": watchdog_ns = 1500000.0;
       "reorder": watchdog_ns = 1500000.0;
-      "level2": watchdog_ns = 3000000.0;
+      "level2": watchdog_ns = 6000000.0;
       default: watchdog_ns = 800000.0;
     endcase
     fork
