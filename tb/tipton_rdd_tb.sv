@@ -143,7 +143,6 @@ module tipton_rdd_tb;
     forever #6.734 clk_pix = !clk_pix;
   end
 
-
   // The output FIFO empties when rst_core_n falls, so at most the record
   // already in the column port register can still be taken.
   int core_reset_records = 0;
