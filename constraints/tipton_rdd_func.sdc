@@ -29,8 +29,6 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/tipton_rdd_interface.sdc
 
 # scan ports
-# The chip holds the scan inputs steady and ignores the scan outputs outside test. The scan
-# flops keep their scan-input checks under case analysis of scan_en, so the inputs are held
-# by case analysis too.
+# The chip holds the scan inputs steady outside test. The scan flops keep their scan-input
+# checks under case analysis of scan_en, so the inputs are held by case analysis too.
 set_case_analysis 0 [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]

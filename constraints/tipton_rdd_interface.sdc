@@ -44,16 +44,6 @@ set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 8.5 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
-# scan ports
-# Chains 0 to 3 shift on clk_core, 4 and 5 on clk_acq, 6 on clk_cfg and 7 on clk_pix.
-foreach {chain clock} {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_acq 5 clk_acq 6 clk_cfg 7 clk_pix} {
-  set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 8.0 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max 8.0 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
-}
-
 # resets
 # Each reset is asserted asynchronously and released through a synchronizer in every domain
 # that it clears, so the raw input is bounded by one clk_acq period and has no hold check.
@@ -69,14 +59,11 @@ set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks clk_core]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_acq]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_acq]
 
-# clk_acq and clk_cfg
+# clk_cfg to clk_acq
 # Run and mode bits reach clk_acq through two-flop synchronizers, and clk_acq captures the
 # settings that they qualify only after the synchronized run bit rises.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_acq]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_acq]
-# Status returns to clk_cfg through two-flop synchronizers.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_acq] -to [get_clocks clk_cfg]
-set_false_path -hold -from [get_clocks clk_acq] -to [get_clocks clk_cfg]
 
 # clk_core and clk_pix
 # Output FIFO pointers cross Gray-coded, and its words are read only behind a synchronized

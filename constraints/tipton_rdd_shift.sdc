@@ -12,3 +12,13 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/tipton_rdd_interface.sdc
+
+# scan ports
+# Chains 0 to 3 shift on clk_core, 4 and 5 on clk_acq, 6 on clk_cfg and 7 on clk_pix.
+foreach {chain clock} {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_acq 5 clk_acq 6 clk_cfg 7 clk_pix} {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max 8.0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max 8.0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
