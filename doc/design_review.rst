@@ -7,7 +7,8 @@ budgets. A second review of the revised plan added R11 to R16. Each finding
 below was shown with a failing case, and the plan was changed as its fix says.
 The specification states the result. Bench runs are named by their plusargs
 (``test=...``), and ``make model`` runs the Murphi models of the tag protocol
-and of the pyramid publish rule.
+and of the pyramid publish rule. A check that has not been run yet is named as
+such, and the results below give what has been run.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,8 @@ and of the pyramid publish rule.
        that finds the output FIFO full, counting it in ROLL_OVERRUNS. The roll
        width is 2 words at least. Entries carry their index and the writer
        checks it.
-     - ``test=roll_overrun``
+     - ``test=roll_overrun`` (overruns plus deliveries equal the completed
+       entries, pyramid readouts after the stall match the model)
    * - R2
      - At ``BOUNDARIES_PER_WORD`` = 4 and a step of 4.0 one word closes four
        columns, and with the first record at 12 cycles the fourth is written at
@@ -38,7 +40,9 @@ and of the pyramid publish rule.
      - The first record is written 10 cycles after the response is accepted,
        with the stage list of the specification. R16 extends the fix to
        narrower columns.
-     - ``scripts/check_latency``
+     - ``test=narrow`` checks the records of words that close 16 columns. The
+       latency is not visible at the ports. The stage count in the
+       specification is read from the RTL, and no script measures it yet.
    * - R3
      - Reorder-buffer macros turned by 90 degrees put their Metal4 supply bars
        parallel to the Metal5 straps, so their supplies stay unconnected and
@@ -46,8 +50,9 @@ and of the pyramid publish rule.
      - high
      - No macro is turned. The reorder pair is placed unrotated, face to face
        across a logic channel, in the east above the read-data pins.
-     - ``scripts/check_floorplan``, the CI supply check at placement, and the
-       signoff checks grid, macros and lvs
+     - ``scripts/check_floorplan`` with ``make check-floorplan-fault`` (a
+       turned macro must fail), the CI supply check at placement, and the
+       signoff checks grid, macros and lvs, which have not been run yet
    * - R4
      - A registered ``rd_req_ready`` gives 58.75 M requests/s against the
        117.5 M needed, and a registered ``col_ready`` gives 37 M records/s
@@ -55,8 +60,8 @@ and of the pyramid publish rule.
      - high
      - Outputs come from flops, and an incoming ready goes straight into the
        advance logic of its output register.
-     - ``test=workload`` (FIGURE items_per_kcycle, at least 990),
-       ``test=narrow``
+     - ``test=workload`` (items_per_kcycle 998, goal 990), ``test=narrow``
+       (records_per_kpix 1000 with ``col_ready`` high)
    * - R5
      - With 1,003 words of channel 0 acquired, start 0, step 100.0 and 2,048
        columns, no word count reaches clk_core, column 160 is closed with 48
@@ -67,7 +72,8 @@ and of the pyramid publish rule.
        snapshot of the published counts, only whole columns below it are
        delivered, the status gives their number, and out-of-range commands are
        refused.
-     - ``test=filling``, ``test=registers``
+     - ``test=filling`` (windows past the data, commands around publishes),
+       ``test=registers`` (each refusal)
    * - R6
      - At a step of 20 the output FIFO fills and ZOOM closes while the mapper
        presents tag 17 to the ungated request register, so the frozen valid
@@ -75,8 +81,9 @@ and of the pyramid publish rule.
      - high
      - Every transfer out of a gated region uses valid and ready, with valid
        qualified by the source region's gate enable.
-     - ``test=reorder`` (the hub checks that no tag is outstanding twice),
-       ``make model``
+     - ``test=reorder`` and ``test=reorder`` with seed 2 (the hub checks that
+       no tag is outstanding twice while ZOOM closes repeatedly), the tag
+       model and ``broken-ungated_request``
    * - R7
      - ``rst_acq_n`` alone for 4 cycles at word 5,000 restarts the reducer
        while the writer continues at entry 4, so every later entry is 910 words
@@ -87,8 +94,8 @@ and of the pyramid publish rule.
        a sticky status, and acquisition needs a new start. The word count
        saturates at 2^20 and the pyramid stops at 1,024 fine entries while roll
        continues.
-     - ``test=resets``. Saturation at 2^20 words is too long to simulate and
-       is not covered by a run.
+     - ``test=resets``, ``test=reset_min``. Saturation at 2^20 words is too
+       long to simulate and is not covered by a run.
    * - R8
      - ``rst_cfg_n`` asserted asynchronously in mid-readout changes run, roll
        and command bits at any point of the clk_core cycle on timed paths, and
@@ -98,19 +105,22 @@ and of the pyramid publish rule.
        come from flops of their own clock. The active command is held in
        clk_core, and clk_acq captures its settings when the synchronized run
        bit rises.
-     - ``test=resets`` (``rst_cfg_n`` in mid-readout and mid-roll), signoff
-       timing (gating slack in both modes at both corners)
+     - ``test=resets`` (``rst_cfg_n`` in mid-readout), ``test=reset_min``
+       (``rst_cfg_n`` stepped across a write and a read). Gating slack in both
+       modes at both corners comes from signoff timing, not run yet.
    * - R9
      - With the pyramid wrappers' 1,174 pin flops ungated, 23 to 39% of the
        clk_core flops are ungated against 15%. Gating them instead through the
        bank channel's only opening costs 2.6 to 3.3 ns of insertion against
        2.7 ns.
      - high
-     - Write flops are behind PYRAMID. Only the macro clocks and the shared
-       address and enable flops stay ungated, with the capture flops that R15
-       adds. A 40 um corridor splits rows 2 and 3 so the clock reaches the
-       channel from below.
-     - ``scripts/check_gated_share``, ``scripts/check_clock_tree``
+     - Write and capture flops are behind PYRAMID, and a pyramid read in
+       flight holds that gate open. Only the macro clocks and the shared
+       address and enable flops stay ungated. A 40 um corridor splits rows 2
+       and 3 so the clock reaches the channel from below.
+     - The gated share and the insertion delay are measured from the first
+       clock-tree run, which has not been made yet, and no script for them
+       exists yet.
    * - R10
      - ``A_DIN`` and ``A_BM`` need about 1.0 ns of hold at the slow corner, so
        with balanced clocks each of about 1,050 macro inputs misses hold by 0.5
@@ -118,8 +128,8 @@ and of the pyramid publish rule.
      - medium
      - The macro clocks lead the flops at their pins by about 0.4 ns, and the
        skew figure includes the macro clock pins.
-     - signoff timing (hold at both corners), ``scripts/check_clock_tree``,
-       the hold-buffer count in the run records
+     - signoff timing (hold at both corners) and the hold-buffer count in the
+       run records, both after the first clock-tree run
    * - R11
      - With the front end streaming through a start, clk_acq takes the start
        two or three clk_acq cycles after the RUN write, so the hub numbers as
@@ -128,7 +138,8 @@ and of the pyramid publish rule.
      - high
      - The tap is idle from the RUN write until STATUS.RUNNING. The hub and the
        block both number the first valid word after as word 0.
-     - ``test=modes`` (a stream that runs before RUN and idles until RUNNING)
+     - ``test=modes`` (a stream that runs before RUN and idles until RUNNING,
+       then readouts of one-word columns)
    * - R12
      - A start written during a readout clears the counts, and the readout
        goes on mixing pyramid blocks of the old record with raw words of the
@@ -136,7 +147,8 @@ and of the pyramid publish rule.
      - high
      - A start aborts the readout, clears the counts in both domains by
        handshake, and commands are refused until RUNNING.
-     - ``test=modes``
+     - ``test=modes`` (a start during a readout), ``test=registers`` (GO
+       refused while starting)
    * - R13
      - With ``col_ready`` low and the output FIFO full, ZOOM is held closed by
        the FIFO occupancy, so after an abort the outstanding responses are
@@ -152,16 +164,20 @@ and of the pyramid publish rule.
      - high
      - A reset of clk_acq or clk_core clears CTRL.RUN, and the minimum reset
        length lets the cleared RUN reach clk_acq before release.
-     - ``test=resets``, ``test=reset_min``
+     - ``test=resets``, ``test=reset_min`` (each reset at 16 clk_cfg periods,
+       stepped across the entry crossing)
    * - R15
      - The bank returns a pyramid entry two cycles after the read. If ZOOM
        closes in between, gated capture flops miss the data and the column's
        sum is short by a whole block.
      - high
-     - Read data is captured in ungated flops, and a pyramid read is issued
-       only with a slot reserved for its data.
-     - ``test=reorder`` (ZOOM closing repeatedly with pyramid entries in the
-       columns), ``make model``
+     - Read data is captured in flops behind PYRAMID, which a read in flight
+       holds open. An entry that returns while ZOOM is stopped waits in a
+       three-place ungated landing queue, and a pyramid read is issued only
+       with a slot reserved in the entry queue.
+     - ``test=reorder`` (ZOOM closing with pyramid reads in flight, and aborts
+       with pyramid reads in flight), the pyramid model with
+       ``broken-no_reserved_slot`` and ``broken-early_end``
    * - R16
      - At a step of 1.0 a word closes 16 columns, and at one record a cycle
        the 16th record of a word is written at t0+25.
@@ -169,7 +185,13 @@ and of the pyramid publish rule.
      - Each pass writes up to ``BOUNDARIES_PER_WORD`` records a cycle into the
        output FIFO storage, so the last record is at t0+13 for B = 4. B = 2 and
        B = 3 can't meet the budget at a step of 1.0 (t0+17 and t0+15).
-     - ``scripts/check_latency``, ``test=narrow``
+     - ``test=narrow`` (step 1.0 over 2,048 columns). The latency itself is not
+       yet measured by a script, as for R2.
+
+The fixes of R9 and R15 changed after the review. The plan had the read
+capture flops on the ungated trunk, and the RTL puts them behind PYRAMID with
+the landing queue in front of the entry queue. That change has not been
+reviewed on its own.
 
 Noted with the plan
 -------------------
@@ -179,3 +201,50 @@ reorder buffer moves one word a cycle only by bypass while the hub answers in
 order, and each response that returns out of order costs up to one cycle. This
 is stated in the specification. ``test=reorder`` checks function with
 out-of-order responses and records the rate.
+
+Results
+-------
+
+The bench was run through ``signoff run --only lock,design,bench`` on the RTL.
+Every run passed.
+
+==============================  ======  ========================================
+Run                             Result  Figure
+==============================  ======  ========================================
+``test=workload``               pass    items_per_kcycle 998 (goal 990)
+``test=reorder``                pass
+``test=reorder +seed=2``        pass
+``test=roll_overrun``           pass
+``test=filling``                pass
+``test=resets``                 pass
+``test=reset_min``              pass
+``test=modes``                  pass
+``test=registers``              pass
+``test=narrow``                 pass    records_per_kpix 1000
+``test=level2``                 pass
+==============================  ======  ========================================
+
+The coverage check of ``signoff`` passed 3 of 3 items. It noted 5 points in
+constant functions or in code that constants switch off, which it does not
+count.
+
+``make model`` passes both Murphi models, and each broken rule gives its
+counterexample. Step counts come from one run with two threads, and another run
+can find a different trace of similar length.
+
+==============================  ==================================  =======  =======
+Model or target                 Result                              States   Time
+==============================  ==================================  =======  =======
+``tag_protocol``                pass                                5,826    0.1 s
+``pyramid_publish``             pass                                47,324   4.6 s
+``broken-ungated_request``      tag outstanding twice, 5 steps
+``broken-hub_kept_over_reset``  response with no readout, 7 steps
+``broken-early_publish``        snapshot claims an unwritten
+                                block, 5 steps
+``broken-no_reserved_slot``     read data lost, 19 steps
+``broken-early_end``            pyramid data with no readout,
+                                7 steps
+==============================  ==================================  =======  =======
+
+Mutants, the gate-level simulations, timing, the clock tree and every layout
+check have not been run yet.

@@ -63,6 +63,13 @@ alone or together. A shorter reset can leave acquisition running after a reset
 of clk_core or clk_acq. The reset inputs are timed with a maximum delay of 8 ns
 from the port.
 
+Waveform renderer
+-----------------
+
+The column port register is reset by ``rst_pix_n`` alone. A record that it
+offers when ``rst_core_n`` asserts stays offered and may be taken during that
+reset, and no further record follows until clk_core leaves reset.
+
 Configuration
 -------------
 
@@ -90,6 +97,14 @@ column output      40    ``col_valid``, ``col_ready``, ``col_data``, ``clk_pix``
 The west edge carries ``clk_cfg``, the ``cfg_*`` pins and ``cfg_irq``, then
 ``rst_*_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and ``scan_out[7:0]``
 below the pyramid bank. Signal pins are on the routing layers up to Metal5.
+
+Outline
+-------
+
+The outline is derived from the first synthesis of the full design and is
+fixed at RTL freeze. The trial floorplan gives a die of 2,713.92 x 1,357.02 um
+with a core of 2,668.80 x 1,334.34 um, long side south, at 51.94% utilization.
+The specification gives the derivation and the macro positions.
 
 Power
 -----

@@ -351,7 +351,8 @@ Reserved bits read 0 and ignore writes. The ID value is given for the default
      - 0
      - RUN. A write that sets it from 0 to 1 starts acquisition, and one that
        clears it stops acquisition. Either aborts an active readout. A reset of
-       clk_core or clk_acq clears it.
+       clk_core or clk_acq clears it, and while such a reset is in effect as
+       seen in clk_cfg, a write that sets it has no effect.
    * - CTRL
      - 1
      - ROLL. Roll mode. Setting it from 0 to 1 aborts an active readout.
@@ -457,9 +458,9 @@ Response times
 
 A GO is accepted or refused within 8 clk_cfg cycles of the clk_cfg edge at which
 its write is performed, and READOUT_STATUS and EVENTS show the outcome by then.
-The snapshot of the published counts is taken at acceptance, so a bench that
-checks a readout of a record still being acquired must allow any snapshot taken
-in that window. STATUS.RUNNING is set within 100 clk_cfg cycles of the start
+The snapshot of the published counts is taken one clk_core cycle after
+acceptance, so a bench that checks a readout of a record still being acquired
+must allow any snapshot taken in that window. STATUS.RUNNING is set within 100 clk_cfg cycles of the start
 write.
 
 Where requests meet
@@ -476,7 +477,7 @@ Where requests meet
    * - a block's last write and a command's snapshot
      - A block is counted only after its last write has been performed, so a
        snapshot never claims a block whose write is pending. A block published
-       in the cycle of acceptance may or may not be in the snapshot (order
+       within a cycle of acceptance may or may not be in the snapshot (order
        free). If it is not, its samples are read through finer blocks or raw.
    * - a readout and later pyramid writes
      - Blocks published after the snapshot are not used, and the blocks that
@@ -498,6 +499,9 @@ Where requests meet
        ends at once with READOUT_STATUS at 0. READOUT_DONE and CMD_REFUSED may
        be set around the reset (order free), and RESET_ENDED is set if CTRL.RUN
        was 1.
+   * - column port and rst_core_n
+     - A record already offered on ``col_data`` stays offered and may be
+       taken. No further record follows until clk_core leaves reset.
    * - command and rst_acq_n or rst_pix_n
      - A GO is refused while either reset is in effect as seen in clk_core. An
        active readout is aborted.

@@ -67,16 +67,21 @@ Rules kept by the RTL
    than 64 tags are outstanding. A tag is never freed when its response is
    accepted, only when its word is consumed.
 4. A response whose tag is the oldest outstanding tag goes to the reducer
-   directly. Any other response is written to the slot of its tag. The slot
-   of the oldest tag is read as soon as it holds a word. Both paths advance
-   the consumed pointer by one.
-5. The response port register is ungated and keeps its word while the ZOOM
-   gate is closed. ``rd_rsp_ready`` is high when the register is empty or is
-   emptied in that cycle, and low during a core reset.
-6. After an abort the mapper stops, the ZOOM gate stays open, the reorder
-   buffer keeps its normal order and the reducer drops the words. The
-   readout ends when the consumed pointer reaches the issued pointer, and at
-   that point every reorder slot is empty.
+   directly. A response whose tag follows a word already read back from the
+   macros waits in the port register, and goes to the reducer directly after
+   that word. Any other response is written to the slot of its tag. The slot
+   of the oldest tag not yet read back is read as soon as it holds a word.
+   Every word taken by the reducer advances the consumed pointer by one.
+5. The response port register and a skid entry beside it are ungated and
+   keep their words while the ZOOM gate is closed. ``rd_rsp_ready`` is
+   registered, high while one of the two will be free after the edge, and
+   low during a core reset.
+6. After an abort the mapper stops and the ZOOM gate stays open. While the
+   readout is not running, every response is taken and dropped at the port
+   register. The readout ends when every request has been accepted by the
+   hub and answered, the request port register is empty and no pyramid read
+   is in flight. Slots still marked as holding a word are cleared by the
+   next readout's start.
 7. Every readout starts with both pointers at 0, so its first request
    carries tag 0.
 8. A core reset clears both pointers, both port registers and every reorder
@@ -90,6 +95,9 @@ What the model leaves out
   sequence, so words are numbered 0 to 7 and a word's number is its data.
 * The 64-tag size. With 4 tags the wrap, the reuse of a tag after its word
   is consumed and every out-of-order pair are already reached.
+* The skid entry beside the response port register, and the wait of a
+  response that is next in order in the port register. Both change when a
+  word moves, never its order or its slot.
 * The single-port reorder macros. A write and a read-back in one cycle
   cannot both happen, which costs a cycle per out-of-order response but
   changes no order.
@@ -151,21 +159,30 @@ Rules kept by the RTL
 4. ``pyr_rd_ready`` is low in a cycle in which a write is loaded into the
    address flops of the macro that the read addresses (the fine pair selected
    by index bit 9, or the coarse pair for levels 1 and 2).
-5. The snapshot takes the counts as they stand in the acceptance cycle,
-   before that edge's updates. The ZOOM gate opens in the next cycle.
+5. The model takes the snapshot from the counts as they stand in the
+   acceptance cycle. The RTL takes it at the first ZOOM edge after
+   acceptance, one cycle later. A count never includes a block whose write
+   is pending, in any cycle, so the later snapshot changes only which
+   blocks it holds.
 6. Blocks that are not published in the snapshot are read raw for the whole
    readout, even if they are published while it runs.
 7. A read transferred at edge t is performed by the macro at t+1 and held in
-   the capture flops from t+2 (``pyr_rsp_valid`` for one cycle). The entry
-   FIFO takes it at t+3 with a write side that runs while ZOOM is stopped.
-8. The mapper issues a pyramid read only when the entries in the FIFO plus
-   the reads in flight (address flops, macro output, capture flops) are fewer
-   than the FIFO depth. With this rule one pyramid entry a cycle needs a
-   depth of 5.
+   the capture flops from t+2 (``pyr_rsp_valid`` for one cycle). The capture
+   flops are behind PYRAMID, and a read in flight holds that gate open. The
+   model's entry FIFO is built as a three-place ungated landing queue in
+   front of a 5-entry entry queue behind ZOOM. An entry goes straight into
+   the entry queue at t+3 when ZOOM runs and the landing queue is empty, and
+   otherwise into the landing queue, which moves one entry a cycle into the
+   entry queue while ZOOM runs.
+8. The mapper issues a pyramid read only when the entries held plus the
+   reads in flight (address flops, macro output, capture flops) are fewer
+   than the entry queue's depth. With this rule one pyramid entry a cycle
+   needs a depth of 5.
 9. A readout, ended normally or by an abort, ends only when no pyramid read
-   is in flight and the entry FIFO is empty. While an aborted readout ends,
-   the reducer drops the entries. A readout that ends earlier receives a
-   pyramid entry of the previous one.
+   is in flight. The model also waits for its entry FIFO to empty, while
+   the RTL clears the landing and entry queues at the next readout's start.
+   Either way no entry of one readout reaches the next. Without the wait
+   for reads in flight, an entry of the ended readout would reach the next.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,7 +209,9 @@ Broken rules
 ``make -C model broken`` builds each model once more with one rule removed
 (a constant of the model set to false) and passes only when the verifier
 finds the expected counterexample. Each counterexample is a bench case in
-``tests/cases/``.
+``tests/cases/``, driven by the bench run named in the table. Step counts come
+from one run with two threads, and another run can find a different trace of
+similar length.
 
 .. list-table::
    :header-rows: 1
@@ -201,32 +220,35 @@ finds the expected counterexample. Each counterexample is a bench case in
      - rule removed
      - counterexample
      - steps
-     - bench case
+     - bench case and run
    * - ``broken-ungated_request``
      - tag rule 1
      - tag outstanding twice
      - 5
-     - ``zoom_stop_request_issue.txt``
+     - ``zoom_stop_request_issue.txt``, ``test=reorder``
    * - ``broken-hub_kept_over_reset``
      - tag rule 8
      - response with no readout
      - 7
-     - ``core_reset_tags_outstanding.txt``
+     - ``core_reset_tags_outstanding.txt``, ``test=resets``
    * - ``broken-early_publish``
      - pyramid rule 1
      - snapshot claims a level-2 block before its write
      - 5
-     - ``command_at_level2_publish.txt``
+     - ``command_at_level2_publish.txt``, ``test=level2`` (one delay of 6
+       clk_cfg cycles) and ``test=filling`` (delays of 0 to 40 clk_cfg
+       cycles around fine and level-1 publishes)
    * - ``broken-no_reserved_slot``
      - pyramid rule 8
      - pyramid read data lost at the full entry FIFO
-     - 17
-     - ``zoom_stop_pyramid_reads.txt``
+     - 19
+     - ``zoom_stop_pyramid_reads.txt``, ``test=reorder``
    * - ``broken-early_end``
      - pyramid rule 9
      - pyramid data after the readout ended
      - 7
-     - ``abort_pyramid_reads_in_flight.txt``
+     - ``abort_pyramid_reads_in_flight.txt``, ``test=reorder`` (delays of 10
+       to 20 clk_cfg cycles)
 
 Results
 -------
@@ -247,4 +269,4 @@ Both models pass. Times are wall-clock with two threads.
    * - ``pyramid_publish``
      - 8 fine entries, entry FIFO of 5
      - 47,324
-     - about 4 s
+     - 4.6 s

@@ -11,7 +11,8 @@ middle. In roll mode the block sends one record per roll column straight from
 the acquisition stream to the renderer instead.
 
 The block is built in IHP SG13G2 as one flat level, ``tipton_rdd``, for
-117.5 MHz on clk_core, at about 31,000 instances as placed. The ports and
+117.5 MHz on clk_core. The requirements ask for about 31,000 instances as
+placed, and the design misses that target (see `Size`_). The ports and
 registers are specified in the interface reference. Notes for the chip team are
 kept in the integration notes.
 
@@ -26,45 +27,52 @@ Parameter                Default  Legal   Meaning
 =======================  =======  ======  ==================================================
 
 Settings of 2 and 3 are legal but miss the latency budget at a step of 1.0
-(see `Pipeline and latency`_).
+(see `Pipeline and latency`_). The default of 4 is the smallest setting that
+meets it, and it is kept although a larger setting would not cost latency.
 
 Units and data flow
 -------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 18 30 52
 
    * - Unit
      - Module
      - Clock and region
    * - acquisition reducer
      - ``rdd_acq_reducer``
-     - clk_acq, ACQ
+     - clk_acq. Control and the RUN and ROLL synchronizer ungated, datapath,
+       roll divider and channel state behind ACQ
    * - entry crossing
-     - ``rdd_async_fifo``, 8 deep
-     - write side ACQ, read side PYRAMID
+     - ``rdd_async_fifo``, 8 x 81
+     - write pointers ungated clk_acq, storage ACQ, read side ungated clk_core
    * - pyramid writer
      - ``rdd_pyramid_writer``
-     - clk_core, PYRAMID
+     - clk_core. Record state and flag synchronizers ungated, input register,
+       accumulators, write requests and published counts behind PYRAMID
    * - pyramid bank
      - ``rdd_pyramid_bank`` with six ``rdd_sram_*`` wrappers
-     - macro clocks, shared address and enable flops and capture flops ungated, write flops PYRAMID
+     - macro clocks, shared address and enable flops and read timing ungated,
+       write data, lane masks and read capture flops behind PYRAMID
    * - readout control
-     - ``rdd_readout_control``
-     - clk_core, ungated
+     - ``rdd_readout_control``, two ``rdd_reciprocal``
+     - command state ungated, snapshot, reciprocals and record count behind ZOOM
    * - zoom mapper
-     - ``rdd_zoom_mapper``
-     - clk_core, ZOOM, request port register ungated
+     - ``rdd_zoom_mapper`` with two ``rdd_column_walker``
+     - walkers, tag counters, item queue and entry queue behind ZOOM, request
+       port register and pyramid landing queue ungated
    * - reorder buffer
      - ``rdd_reorder_buffer`` with two ``rdd_sram_64x64``
-     - control ZOOM, macros and response port register ungated
+     - response port register and skid entry ungated, order state and read
+       capture behind ZOOM, macros on the ungated trunk
    * - column reducer
      - ``rdd_column_reducer``
-     - clk_core, ZOOM
+     - ZOOM
    * - output
      - ``rdd_output``, ``rdd_async_fifo`` 16 x 37
-     - write side OUTPUT, read side clk_pix
+     - record stage valid bits, room flags and write pointers ungated, record
+       data and storage OUTPUT, read side and column port clk_pix
    * - registers
      - ``rdd_regs``
      - clk_cfg
@@ -81,12 +89,12 @@ publishes per-channel block counts. Roll entries go from the writer side to the
 output FIFO.
 
 A readout command is taken from the registers. The zoom mapper walks its
-columns, splits each column into pyramid blocks and raw words, and sends an
-ordered item stream to the column reducer. Raw words are read from the hub over
-the tagged port and put back in order by the reorder buffer. Pyramid entries are
-read from the bank. The column reducer closes columns, computes each mean by
-reciprocal multiply, and writes records to the output FIFO, whose read side
-drives the column port on clk_pix.
+columns twice over, once to issue raw reads and once to build the item stream
+for the column reducer, splitting each column into pyramid blocks and raw words.
+Raw words are read from the hub over the tagged port and put back in order by
+the reorder buffer. Pyramid entries are read from the bank. The column reducer
+closes columns, computes each mean by reciprocal multiply, and writes records to
+the output FIFO, whose read side drives the column port on clk_pix.
 
 Samples and words
 -----------------
@@ -121,7 +129,7 @@ column sum S       u32       raw samples, plus mean16 << 6 per fine entry, mean1
                              level-1 entry and mean12 << 18 per level-2 entry
 reciprocal R(n)    u33       ceil(2^32 / n)
 column mean        u8        (S * R(n)) >> 32
-roll reciprocal    u28       Rr = ceil(2^32 / (16W)), W the roll width in words
+roll reciprocal    u28       Rr = ceil(2^32 / (16W)) = ceil(2^28 / W), W the roll width in words
 roll mean          u8        (S * Rr) >> 32, S the sum of the roll column's 16W samples
 =================  ========  ==================================================================
 
@@ -143,6 +151,42 @@ mean is never below floor(S/n). It exceeds floor(S/n) by one at most, and only
 where S d / 2^32 >= 1/n, which needs 255n / 2^32 > 1/n, that is n >= 4,105. For
 columns of 4,104 samples or fewer the mean equals floor(S/n). The roll mean has
 the same bound, with 16W in place of n.
+
+Acquisition
+-----------
+
+The reducer registers every tap word in its port register and passes it
+through a lane tree (16 lanes to 4, then 4 to 1) that forms the word's min, max
+and 12-bit sum. The next two stages multiply the word sum by Rr, two bits of the
+sum at a time with 3Rr prepared at the start, so that each roll column
+accumulates its product word by word. The channel's state (word count, fine
+min, max and sum, roll count, column, min, max and product) is then updated, and
+an entry register holds a completed fine entry, a completed roll entry or both.
+The state of the next word's channel is selected a cycle ahead, so no channel
+multiplexer sits in the accumulation loop.
+
+The roll product is 40 bits wide and the roll mean is its bits 39:32. The sum
+of the per-word products equals S Rr, so the result is exactly (S * Rr) >> 32.
+
+An entry word of the entry FIFO has 81 bits.
+
+=======  ==============  ==================================================
+Bits     Field           Meaning
+=======  ==============  ==================================================
+80       pyramid valid   bits 78:37 hold a fine entry
+79       roll valid      bits 36:0 hold a roll entry
+78:69    index           fine entry index within the channel
+68:61    min             fine entry min
+60:53    max             fine entry max
+52:37    mean16          fine entry mean, 8.8
+36:0     roll record     column record of the roll entry, channel in 36:35
+=======  ==============  ==================================================
+
+The channel of a fine entry is taken from bits 36:35, which the reducer fills
+for either kind. The write side of the entry FIFO drops a word that finds the
+FIFO full. At the allowed rates the FIFO never fills (see `Roll mode`_), and no
+test forces it. Words are counted and reduced only while the reducer is in its
+RUN state (see `Modes`_).
 
 Pyramid
 -------
@@ -209,12 +253,21 @@ bit mask. Addresses 68 to 255 of the coarse macros are not used.
 Writing and publishing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The writer writes a fine entry to its min/max and mean macros in one cycle. It
-accumulates the min, max and mean sum of each channel's level-1 and level-2
-blocks in flops, and writes a coarse block only when it is complete. A write
-always wins its macro and a read of that macro waits. A block is published,
-that is counted in its channel's published count, only after its last write has
-been performed, so a read can never return a block that is partly written.
+The writer pops the entry FIFO in every cycle that PYRAMID is open and writes
+a fine entry to its min/max and mean macros in one cycle. It accumulates the
+min, max and mean sum of each channel's level-1 and level-2 blocks in flops, and
+writes a coarse block only when it is complete. The coarse macros take one
+write a cycle, so a level-2 block that completes with a level-1 block is written
+in the next cycle. A write always wins its macro and a read of that macro waits.
+
+A block is published, that is counted in its channel's published count, only
+after its last write has been performed, so a read can never return a block
+that is partly written. A write request registered at edge t is loaded into the
+bank's address and enable flops at t+1 and performed by the macro at t+2, and
+the count rises at t+2.
+
+The published word count of each channel is its clk_acq word count after the
+Gray crossing. It reads 0 until the writer is running after a start.
 
 Every entry carries its index across the crossing. The writer compares it with
 its own count of the channel's fine entries. On a mismatch the entry is not
@@ -240,15 +293,17 @@ columns               CMD_COLUMNS      1 to 2,048                refused
 A GO write issues the command. It is refused, with the CMD_REFUSED event and
 READOUT_STATUS.REFUSED, when a field is out of range, when CTRL.ROLL is 1, when
 STATUS.STARTING is 1, when a readout is active (ending included), or when
-rst_acq_n or rst_pix_n is in effect. A refused command changes nothing else.
-The command fields and RAW_BASE are copied into clk_core on acceptance, so
-writes to them during a readout apply to the next command.
+rst_acq_n or rst_pix_n is in effect as seen in clk_core. A refused command
+changes nothing else. The command fields and RAW_BASE are copied at the first
+ZOOM edge after acceptance, so writes to them during a readout apply to the next
+command.
 
 Snapshot and deliverable columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On acceptance the readout takes a snapshot of the channel's published word
-count Nw and block counts Pf, P1 and P2. Column c covers samples
+At the first ZOOM edge after acceptance, one clk_core cycle after it, the
+readout takes a snapshot of the channel's published word count Nw and block
+counts Pf, P1 and P2. Column c covers samples
 [s_c, s_{c+1}). It is deliverable if s_{c+1} <= 16 Nw. Positions grow with c,
 so the deliverable columns are a prefix 0 to D - 1 of the command's columns.
 The readout delivers those D records in column order and then ends. With D = 0
@@ -306,45 +361,117 @@ and word 9 holds the end of column 3 (samples 144 to 148). Columns 0 to 2 are 37
 samples wide and use R(37) = 116,080,198. Column 3 is 38 wide and uses
 R(38) = 113,025,456.
 
+Readout start
+~~~~~~~~~~~~~
+
+A GO is accepted at a clk_core edge where the readout is idle and nothing
+refuses it. The readout then enters its starting state, in which the ZOOM gate
+is open whatever the output FIFO holds. The first ZOOM edge takes the snapshot
+and starts two serial dividers (``rdd_reciprocal``), one for n = floor(step)
+and one for n = floor(step) + 1. Each gives R(n) = ceil(2^32 / n) and
+ceil(2^16 / n) after 34 cycles. Meanwhile the mapper forms the multiples 1 to
+B of the step, selects the level of each of the two widths and loads both
+walkers. The readout runs once both dividers are ready, and its first raw
+request leaves about 38 clk_core cycles after acceptance.
+
+Column walkers and items
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mapper holds two ``rdd_column_walker`` instances loaded from the same
+snapshot, so they produce the same sequence of passes. The request walker
+issues one raw read for each new word and skips pyramid passes, and it may run
+up to 64 words ahead of the item walker. The item walker builds the items for
+the column reducer and issues the pyramid reads.
+
+A walker holds the next sample to cover (25 bits) and the 28.16 end positions
+of the open column and the next B columns. In each pass it compares those ends
+with the end of the current word and with the snapshot, and emits either a raw
+pass over the current word or one pyramid block. While the ends are compared, B
+adders of 44 bits form the next B ends from the precomputed step multiples, and
+the ends are then shifted by the number of columns closed. A word with k column
+ends takes max(1, ceil(k/B)) passes, and later passes of a word reuse the word
+already taken.
+
+Each pass is an item of 36 bits at B = 4, held in a 5-entry item queue behind
+ZOOM.
+
+============  ==================  ===========================================================
+Field         Bits                Meaning
+============  ==================  ===========================================================
+pyramid       1                   the item is a pyramid entry, otherwise a raw pass
+level         2                   0 raw, 1 fine, 2 level 1, 3 level 2
+new_word      1                   take the next word from the reorder buffer
+first         4                   first lane of the pass
+last          4                   last lane of the pass
+count         ceil(log2(B+1))     column ends in the pass, 0 to B
+end           4B                  last lane of each closing column, ascending
+wide          B                   the closing column is floor(step) + 1 samples wide
+final         1                   the last item of the readout
+============  ==================  ===========================================================
+
+A pyramid item puts the entry's min in lane 0 and its max in lane 1, with first
+0, last 1 and a count of 0 or 1.
+
 Raw reads and reordering
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A raw read requests ``rd_req_addr`` = RAW_BASE + (channel << 20) + word with the
 next tag. Tags are issued in order 0, 1, ..., 63, 0, ..., and a tag is issued
 again only after its response has been accepted and its word consumed, so at
-most 64 reads are outstanding. The hub may answer in any order. The response
-whose tag is the oldest outstanding bypasses the reorder macros. Other
-responses are written to the macros and read back in turn. A single-port macro
-pair can't take a write and a read in one cycle, so each response that returns
-out of order can cost one cycle. ``rd_rsp_ready`` is low only while the logic
-behind it is in reset or can't store the word.
+most 64 reads are outstanding. The hub may answer in any order.
 
-Pyramid items are read from the bank over the internal read port. The bank
-returns the entry from capture flops two cycles after the read, and a pyramid
-read is issued only with a slot reserved for its data, so no data is lost when
-the ZOOM region stops between the read and the return.
+Responses enter the ungated response port register. A skid entry beside it takes
+one more response, so that ``rd_rsp_ready`` comes from a flop and the port still
+takes one response a cycle. The response whose tag is the oldest outstanding
+goes from the port register to the column reducer. A response whose tag follows
+a word already read back from the macros waits in the port register. Any other
+response is written to the macro pair at its tag and read back in turn. A
+single-port macro pair can't take a write and a read in one cycle, so each
+response that returns out of order can cost one cycle. ``rd_rsp_ready`` is low
+only while the logic behind it is in reset or the port register and the skid
+entry are both full.
+
+Pyramid reads
+~~~~~~~~~~~~~
+
+The item walker issues a pyramid read only while fewer than five entries are
+held or in flight for the 5-entry entry queue behind ZOOM. The bank captures the
+macro output in flops behind PYRAMID and returns the entry two cycles after the
+read. A read in flight holds the PYRAMID gate open for its capture edge. An entry
+that returns while ZOOM is stopped, or while older entries still wait, enters a
+three-place ungated landing queue and moves to the entry queue when ZOOM runs.
+At most three reads are in flight when ZOOM stops, so no entry is lost.
 
 Column reduction and records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The column reducer takes one item a cycle. A raw word arrives with its lane
-masks, and one pass resolves up to B column ends with a segmented min, max and
-sum over the 16 lanes. A word with k ends takes ceil(k/B) passes, one a cycle.
-Pyramid entries join a column as their min, max and scaled mean. The two
-reciprocals R(floor(step)) and R(floor(step) + 1) are computed by a serial
-divider when the command starts. A column record is
+The column reducer takes one item a cycle. A raw pass carries its lane masks,
+and one pass resolves up to B column ends with a segmented min, max and sum over
+the 16 lanes. The second reduction stage selects each segment's result at its
+last lane, and the third scales a pyramid entry's mean to a sum. Pyramid entries
+join a column as their min, max and scaled mean. A column record is
 ``{channel[1:0], column[10:0], mean[7:0], max[7:0], min[7:0]}`` with channel in
 bits 36:35 and min in bits 7:0. Every record of one pass is written into the
 output FIFO storage in the same cycle, lowest column first.
+
+The first column of a pass, which may have started in earlier items, takes its
+mean from the full product S * R(n). The first multiply stage forms
+(S[15:0] * R) >> 16 and S[31:16] * R[23:0], and the second adds them and takes
+bits 23:16 of the sum, which are bits 39:32 of S * R. The upper bits can be
+dropped because the mean is below 256. Every further column of a
+pass lies inside one word and holds at most 15 samples. Its mean is
+(S * ceil(2^16 / n)) >> 16 in a small multiplier, which equals floor(S/n) for
+n of 15 or less, as does (S * R(n)) >> 32.
 
 End, abort and status
 ~~~~~~~~~~~~~~~~~~~~~
 
 A readout ends normally when its last deliverable record has been written to the
-output FIFO and every tag has returned. It is aborted by an ABORT write, a write
+output FIFO (or at once when D = 0), every tag has returned, the request port
+register is empty and no pyramid read is in flight. It is aborted by an ABORT write, a write
 that changes CTRL.RUN, CTRL.ROLL going to 1, and rst_cfg_n, rst_pix_n or
-rst_acq_n. After an abort no further request is issued and every outstanding
-response is still accepted. The ZOOM region stays open while the readout ends,
+rst_acq_n. After an abort no further request is issued, and every outstanding
+response and pyramid read is still taken and dropped. The ZOOM region stays open while the readout ends,
 whatever the output FIFO holds, and records not yet written to the output FIFO
 are discarded before it, so an aborted readout can end while the FIFO is full.
 
@@ -364,8 +491,8 @@ entry holds the min and max of the column's 16W samples and the roll mean. Its
 column field is the channel's roll-column number modulo 2,048.
 
 A roll entry is sent only if roll mode, as seen in clk_acq, is 1 when its column
-completes. On clk_core it goes to the output FIFO when CTRL.ROLL is 1 and the
-FIFO has room. With CTRL.ROLL 1 and no room it is dropped, ROLL_OVERRUNS counts
+completes. On clk_core it passes the writer only while the writer is running,
+and it goes to the output FIFO when CTRL.ROLL is 1 and the FIFO has room. With CTRL.ROLL 1 and no room it is dropped, ROLL_OVERRUNS counts
 it (saturating at 65,535) and the ROLL_OVERRUN event is set. With CTRL.ROLL 0 it
 is dropped silently. Around a change of CTRL.ROLL an entry already in flight may
 be delivered or dropped.
@@ -387,18 +514,33 @@ roll            1         1          roll entries to the output, readouts refuse
 roll, stopped   0         1          nothing sent, readouts refused
 ==============  ========  =========  ====================================================
 
-A start is a write that sets CTRL.RUN from 0 to 1. It aborts any readout, clears
-the word and block counts in clk_core and the counts in clk_acq by handshake,
-passes RUN to clk_acq and sets STATUS.RUNNING once clk_acq has taken its
-settings, computed Rr and cleared its counts. STATUS.STARTING is 1 from the write until then,
-and readout commands are refused meanwhile. No entry of the previous
-acquisition is written to the pyramid after the start. The front end holds
-``acq_valid`` low from the write until RUNNING reads 1, so the hub and the block
-both number the first valid word after as word 0.
+A start is a write that sets CTRL.RUN from 0 to 1. It aborts any readout and
+runs two sequences, one in each acquisition domain.
 
-A stop is a write that clears CTRL.RUN, and RUNNING falls with it. Words after
-the synchronized stop are ignored. The record keeps its data and counts and can
-be read out, and entries already in the entry FIFO are still written.
+* In clk_acq, the synchronized RUN moves the reducer from IDLE to SETUP, with
+  the ACQ gate open. SETUP lasts 32 clk_acq cycles. Its first cycle takes
+  ROLL_WIDTH and clears every channel's counts and accumulators. The next 29
+  cycles compute Rr = ceil(2^28 / W) with a serial divider, and the last forms
+  3Rr. The reducer then enters RUN, takes words from the next cycle, and raises
+  its ready flag.
+* In clk_core, the pyramid writer clears its published counts and
+  accumulators, then waits until the synchronized ready flag of clk_acq has
+  been low and then high, and enters its running state.
+
+STATUS.RUNNING is CTRL.RUN and the writer's running state together, and
+STATUS.STARTING is CTRL.RUN without that state. From the write to RUNNING takes
+about 21 clk_cfg cycles. Readout commands are refused while STARTING. Entries
+that the writer pops before it runs are dropped, so no entry of the previous
+acquisition is written after the start. The front end holds ``acq_valid`` low
+from the write until RUNNING reads 1, so the hub and the block both number the
+first valid word after as word 0.
+
+A stop is a write that clears CTRL.RUN, and RUNNING falls with it. clk_acq
+leaves RUN when the synchronized RUN falls, and the ACQ gate stays open for 8
+more cycles while the pipeline drains. Words after the synchronized stop are
+ignored. The writer keeps publishing and writes the entries already in the entry
+FIFO, but passes no roll entry. The record keeps its data and counts and can be
+read out.
 
 A write that changes RUN and ROLL together is one change. It aborts a readout
 once, and a start with ROLL set begins roll mode at RUNNING. A write that leaves
@@ -423,15 +565,17 @@ t0+5       column merge                                      ZOOM
 t0+6       multiply 1                                        ZOOM
 t0+7       multiply 2                                        ZOOM
 t0+8       record stage                                      ZOOM
-t0+9       write, records registered in the output stage     OUTPUT
-t0+10      write, first pass in the output FIFO storage      OUTPUT
+t0+9       output stage (record accepted)                    OUTPUT
+t0+10      first pass in the output FIFO storage             OUTPUT
 =========  ================================================  ========
 
 Pass p of a word (p from 0) is in the storage at t0+10+p. A word with k ends
 finishes at t0 + 9 + ceil(k/B). At a step of 1.0 a word closes 16 columns, so
-the last record is at t0+13 for B = 4, t0+15 for B = 3 and t0+17 for B = 2. B = 2
-and B = 3 therefore miss the budget at a step of 1.0, and every setting from 4 to
-8 meets it.
+the last record is at t0+17 for B = 2, t0+15 for B = 3, t0+13 for B = 4 and
+t0+11 for B = 8. B = 2 and B = 3 therefore miss the budget at a step of 1.0, and
+every setting from 4 to 8 meets it. A record is offered to the output stage only
+while the output FIFO has room for a full pass, so the record stage never waits
+on it while the ZOOM gate is open.
 
 The output FIFO takes up to B records a cycle into its storage, but the Gray
 write pointer sent to clk_pix advances by at most one a clk_core cycle and trails
@@ -445,10 +589,38 @@ items wide. Records leave at most one a clk_pix cycle (74.25 M/s).
 Resets
 ------
 
-All four resets assert asynchronously, are active low, and are released
-synchronously in each domain through ``rdd_reset_sync`` (two flops). All four
-clocks run during any reset. No port accepts a transfer while the logic behind
-it is in reset.
+All four resets are active low. Each reset port feeds only ``rdd_reset_sync``
+instances, one in every domain that the reset must clear. Each instance asserts
+its output asynchronously and releases it through two flops, except that of
+clk_cfg, which adds a third flop without reset so that its output also asserts
+on a clk_cfg edge. All four clocks run during any reset. No port accepts a
+transfer while the logic behind it is in reset.
+
+====================  ========  ==========  ===============================================
+Instance              Clock     Reset port  Clears
+====================  ========  ==========  ===============================================
+``u_reset_core``      clk_core  rst_core_n  every clk_core flop, also through the ANDs below
+``u_reset_acq_core``  clk_core  rst_acq_n   entry FIFO read side, pyramid writer and
+                                            published counts, readout abort and refusal
+``u_reset_pix_core``  clk_core  rst_pix_n   output stage and FIFO write side, readout
+                                            abort and refusal
+``u_reset_acq``       clk_acq   rst_acq_n   acquisition reducer, entry FIFO write side
+``u_reset_core_acq``  clk_acq   rst_core_n  entry FIFO write side
+``u_reset_pix``       clk_pix   rst_pix_n   column port register, output FIFO read side
+``u_reset_core_pix``  clk_pix   rst_core_n  output FIFO read side
+``u_reset_cfg``       clk_cfg   rst_cfg_n   registers
+====================  ========  ==========  ===============================================
+
+Each FIFO side takes the AND of the two synchronized resets of its own clock, so
+a reset of either clock of a FIFO clears both its sides and no raw reset reaches
+a flop past a synchronizer. The pyramid writer takes the same reset as the entry
+FIFO's read side. The column port register (``col_valid``, ``col_data``) is
+reset by rst_pix_n alone, so a record that it offers stays offered through a
+reset of clk_core and can still be taken. The registers see the three clk_core
+resets (of clk_core, of the entry FIFO and of the output FIFO) through a
+two-flop synchronizer into clk_cfg. While a reset of clk_core or clk_acq is seen
+there, CTRL.RUN reads 0 and a write that sets it has no effect. In test mode
+every ``rdd_reset_sync`` passes its reset port straight through (see `Test`_).
 
 .. list-table::
    :header-rows: 1
@@ -500,10 +672,13 @@ must see RUN at 0 before the entry FIFO's write side leaves reset.
    * - rst_cfg_n: synchronized reset applied to the registers
      - 2 clk_cfg edges
      - 34.0 ns
-   * - rst_acq_n or rst_core_n seen in clk_cfg, RUN cleared and RESET_ENDED set
+   * - rst_core_n seen in clk_cfg, RUN cleared and RESET_ENDED set
      - 3 + 1 clk_cfg edges
      - 68.1 ns
-   * - RUN at 0 through the clk_acq synchronizer and the reducer's run flop (rst_core_n alone)
+   * - rst_acq_n seen in clk_core, then in clk_cfg, RUN cleared and RESET_ENDED set
+     - 3 clk_core edges, then 3 + 1 clk_cfg edges
+     - 93.6 ns
+   * - RUN at 0 through the clk_acq synchronizer and the reducer's state (rst_core_n alone)
      - 68.1 ns, then 3 + 1 clk_acq edges
      - 100.1 ns
    * - rst_acq_n or rst_pix_n seen in clk_core, readout abort registered
@@ -514,10 +689,12 @@ must see RUN at 0 before the entry FIFO's write side leaves reset.
      - 0
 
 A two-flop synchronizer counts three edges at worst because its input can change
-just after an edge. The third row needs 100.1 ns before the clk_acq side of the
+just after an edge. The fourth row needs 100.1 ns before the clk_acq side of the
 entry FIFO leaves reset, which comes at least two clk_acq edges (16 ns) after
-rst_core_n rises, so rst_core_n needs 84.1 ns. The required 272.3 ns leaves 172 ns
-of margin over the longest chain and gives the slowest clock (clk_cfg) 16 edges.
+rst_core_n rises, so rst_core_n needs 84.1 ns. In the same way rst_acq_n needs
+93.6 - 16 = 77.6 ns, because RUN must read 0 before the reducer's synchronizer
+leaves reset. The required 272.3 ns leaves 172 ns of margin over the longest
+chain and gives the slowest clock (clk_cfg) 16 edges.
 
 When a reset is released, its domain leaves reset within four edges of its own
 clock (two or three through ``rdd_reset_sync``, one more for clk_cfg). From then
@@ -552,34 +729,32 @@ Hold uncertainty is 0.05 ns on every clock. Timing is closed at the slow corner
      - entry FIFO, 8 words, Gray pointers through two-flop synchronizers
    * - clk_acq to clk_core
      - word count of each channel (21 bits)
-     - Gray code through two-flop synchronizers; both sides cleared in the
-       start handshake, and clk_core holds 0 until the cleared count has passed
+     - Gray code through two-flop synchronizers. clk_acq clears its counts in
+       SETUP, and the published count reads 0 until the writer runs, long after
+       the cleared count has passed.
+   * - clk_acq to clk_core
+     - acquisition on and ready flags (start handshake, PYRAMID enable)
+     - two-flop synchronizer
    * - clk_core to clk_pix
      - column records
      - output FIFO, 16 x 37, Gray pointers through two-flop synchronizers
    * - clk_cfg to clk_acq
-     - RUN, ROLL, start request
-     - two-flop synchronizers
+     - RUN, ROLL
+     - two-flop synchronizer
    * - clk_cfg to clk_acq
      - ROLL_WIDTH
-     - captured when the synchronized RUN rises; Rr is then computed in clk_acq
-       by a serial divider before RUNNING is set
-   * - clk_acq to clk_cfg
-     - start acknowledge
-     - two-flop synchronizer
+     - taken from the register in the first SETUP cycle, after the synchronized
+       RUN has risen, with no synchronizer, as a setting that is stable by then
    * - clk_cfg and clk_core
      - command, toggles, status, counts, events
      - timed as synchronous; events from clk_core travel as toggles or as
        levels held for at least two clk_core cycles
    * - reset ports
-     - each domain's reset
-     - ``rdd_reset_sync``: asynchronous assertion, release through two flops
-   * - rst_acq_n, rst_core_n to clk_cfg
-     - reset-ends-record
+     - every reset, in each domain that it clears
+     - ``rdd_reset_sync`` (see `Resets`_)
+   * - clk_core resets to clk_cfg
+     - record end, readout abort, event masks
      - two-flop synchronizer into clk_cfg
-   * - rst_acq_n, rst_pix_n to clk_core
-     - readout abort, FIFO sides
-     - reset synchronizers in clk_core
 
 Every asynchronous path is bounded by ``set_max_delay -ignore_clock_latency``
 of 8 ns (one clk_acq period) with ``set_false_path -hold``. Between clk_cfg and
@@ -589,30 +764,51 @@ divided by 2.
 Clock regions and trunk plan
 ----------------------------
 
-=========  ==========  ======================================  ==================================
-Gate       Clock       Holds                                   Enable
-=========  ==========  ======================================  ==================================
-ACQ        clk_acq     acquisition reducer, entry FIFO write   acquisition running, or start
-                       side                                    handshake
-PYRAMID    clk_core    pyramid writer, entry FIFO read side,   acquisition running, or entry FIFO
-                       bank write flops                        not empty, or writer busy
-ZOOM       clk_core    zoom mapper, reorder-buffer control,    readout active and (room for a
-                       column reducer                          full pass, or readout ending)
-OUTPUT     clk_core    output stage, output FIFO write side    ROLL, or readout active, or a
-                       and storage                             record pending
-=========  ==========  ======================================  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 45 35
+
+   * - Gate
+     - Clock
+     - Holds
+     - Enable
+   * - ACQ
+     - clk_acq
+     - reducer port registers, lane tree, roll multiply, channel state, entry
+       register and roll divider, entry FIFO storage
+     - synchronized RUN, or the reducer in SETUP or RUN, or 8 cycles after RUN
+   * - PYRAMID
+     - clk_core
+     - writer input register, accumulators, write requests and published
+       counts, bank write data, lane masks and read capture flops
+     - acquisition running (clk_core view), or entry FIFO not empty, or writer
+       busy, or a pyramid read in flight
+   * - ZOOM
+     - clk_core
+     - snapshot, reciprocal dividers, mapper setup, walkers, tag counters, item
+       and entry queues, reorder order state and read capture, column reducer
+     - readout active and (room for a full pass, or starting, or ending)
+   * - OUTPUT
+     - clk_core
+     - record stage data, output FIFO storage
+     - ROLL (clk_core copy), or readout active, or a record pending
 
 Each gate is one ``sg13g2_slgcp_1`` inside ``rdd_clock_gate`` with SCE on
 ``test_mode``, placed at a trunk tap. Each enable is a combination, through one
 gate level at most, of flops of the same clock on the ungated trunk. The ZOOM
 enable comes straight from the registered command state and the output FIFO's
-room flag, so the gate opens in the cycle after a command is accepted. Every
+room flag, and the command state counts starting as ending, so the gate opens in
+the cycle after a command is accepted whatever the output FIFO holds. The
+PYRAMID enable includes a read in flight, so a read's capture edge comes even
+when nothing is written. Every
 transfer that leaves a gated region uses valid and ready, with valid qualified
 by the source region's enable, so a stopped stage never repeats a transfer.
 
 Ungated flops are the command and enable sources, synchronizers, reset
-synchronizers, the pyramid bank's shared address, enable and capture flops, and
-port registers that must capture while a region is stopped. At least 85% of the
+synchronizers, the pyramid bank's shared address and enable flops, FIFO
+pointers, and the registers that must capture while a region is stopped: the
+request and response port registers with the skid entry, the pyramid landing
+queue and the output stage's valid bits. At least 85% of the
 clk_core flops and of the clk_acq flops must be behind a gate.
 
 Trunk plan
@@ -681,10 +877,26 @@ Macro                      Count  LEF size (um)      Area (um2)
 total                      8                         865,418
 =========================  =====  =================  ============
 
-The standard-cell area is estimated at 0.6 mm2 after scan replacement, an
-estimate that the first synthesis replaces. The core is then
-(0.865 + 0.6) / 0.52 = 2.82 mm2, or about 2,374 x 1,187 um at 2:1, which is 314
-rows of 3.78 um. Macros take 30.7% of the core and cells 21.3%.
+The standard-cell area comes from the first synthesis of the full design at
+``BOUNDARIES_PER_WORD`` = 4, with ABC's buffers removed. The figures below are
+from that trial netlist. The outline derived from them is fixed at RTL freeze.
+
+=====================================  ============  ======================================
+Item                                   Area (um2)    Source
+=====================================  ============  ======================================
+standard cells                         859,899       trial netlist, 8,319 flops
+scan replacement                       120,752       8,319 x (sdfrbpq_1 - dfrbpq_1)
+port buffers                           3,389         ``sg13g2_buf_4`` on the ports
+macros                                 865,418       table above
+placed area                            1,849,458
+core at 52%                            3,556,650     1,849,458 / 0.52
+=====================================  ============  ======================================
+
+At 2:1 that core is 2,667 x 1,334 um. Rounded up to whole rows of 3.78 um (353
+rows) and whole sites of 0.48 um, it is 2,668.80 x 1,334.34 um, or 3,561,087
+um2, so the placed area fills 51.94% of it at the floorplan. Macros take 24.3%
+of the core and cells 27.6%. The die adds 22.56 um on the east and west and
+11.34 um on the north and south, for 2,713.92 x 1,357.02 um.
 
 ============================  ====================================================================
 Area                          Contents
@@ -694,8 +906,8 @@ about 1,610 x 630 um          a logic channel of about 100 um for their write an
                               row 2: mean_lo and mean_hi, flipped so their pins face the channel;
                               row 3 after a 20 um halo: coarse_minmax and coarse_mean, pins facing
                               south; a 40 um corridor between the lo and hi macros of rows 2 and 3
-east, above the read-data     rob_hi and rob_lo, unrotated, face to face across a channel of about
-pins, about 784 x 230 um      100 um, with routing room on both sides
+south-east, above the         rob_hi and rob_lo, unrotated, face to face across a channel of about
+read-data pins, 784 x 227 um  100 um, with routing room on both sides
 south-west                    acquisition reducer at its pins, entry FIFO
 below the bank                pyramid writer
 south centre                  zoom mapper at the read request pins
@@ -705,17 +917,34 @@ south-east                    output stage at the column pins
 west edge, below the bank     registers, resets, test ports
 ============================  ====================================================================
 
-The bank is 2 x 784.48 + 40 = 1,609 um wide and
-191.34 + 100 + 191.34 + 20 + 118.78 = 621.5 um tall before edge halos. The
-reorder pair is 784.48 x (2 x 64.36 + 100) = 784 x 229 um. The bank and the
-reorder pair together are wider than the core, so the pair sits below the
-bank's south edge in the east, and the column reducer uses the 764 um strip east
-of the bank. No macro is turned (R0 or MX only), so each macro's Metal4 supply
-bars cross the Metal5 straps above it.
+The macro positions of the trial floorplan, in die coordinates, are these.
 
-The bank channel holds about 1,174 write and capture flops. As scan flops they
-take about 74,500 um2, 48% of the channel's 100 x 1,569 um, which leaves room
-for their buffers.
+=========================  ======  ==================================
+Macro                      Orient  Lower left to upper right (um)
+=========================  ======  ==================================
+``u_pyr_minmax_lo``        R0      (22.56, 1152.90) (807.04, 1344.24)
+``u_pyr_minmax_hi``        R0      (847.20, 1152.90) (1631.68, 1344.24)
+``u_pyr_mean_lo``          MX      (22.56, 861.84) (807.04, 1053.18)
+``u_pyr_mean_hi``          MX      (847.20, 861.84) (1631.68, 1053.18)
+``u_pyr_coarse_minmax``    R0      (22.56, 721.98) (807.04, 840.76)
+``u_pyr_coarse_mean``      R0      (847.20, 721.98) (1443.68, 840.76)
+``u_rob_lo``               MX      (1876.80, 162.54) (2661.28, 226.90)
+``u_rob_hi``               R0      (1876.80, 325.08) (2661.28, 389.44)
+=========================  ======  ==================================
+
+The bank is 1,609.1 x 622.3 um at the north-west corner: two macros of 784.48 um
+with the 40.2 um corridor between them, and rows of 191.34, 191.34 and 118.78 um
+with a channel of 99.7 um between rows 1 and 2 and a halo of 21.1 um above row
+3. The reorder pair is 784.5 x 226.9 um with a channel of 98.2 um, east of the
+bank and 151.2 um above the core's south edge, over the read-data and column
+pins (from x = 2,073.60 um). The column reducer uses the 1,060 um strip east of
+the bank and north of the reorder pair. No macro is turned (R0 or MX only), so each
+macro's Metal4 supply bars cross the Metal5 straps above it.
+
+The bank channel holds the write data, lane mask, address, enable and capture
+flops of the four 512x64 macros, 352 in the RTL. As scan flops they take about
+22,400 um2, 14% of the channel's 100 x 1,569 um. The coarse pair's 156 flops sit
+below row 3.
 
 Pins
 ~~~~
@@ -735,7 +964,7 @@ column output      40    ``col_valid``, ``col_ready``, ``col_data``, ``clk_pix``
 
 The west edge carries ``clk_cfg``, the AXI4-Lite ``cfg_*`` pins and ``cfg_irq``
 (100 pins), then ``rst_*_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
-``scan_out`` (22 pins), below the bank. The south edge gives 6.9 um a pin on
+``scan_out`` (22 pins), below the bank. The south edge gives 7.7 um a pin on
 average. Signals route on Metal2 to Metal5, and nothing is drawn above Metal5
 except the supply straps on TopMetal1.
 
@@ -783,11 +1012,41 @@ Chain     Domain
 The scan ports are declared in the RTL with outputs tied low, and the chains
 are stitched in the flow by placement. In shift mode every clock port carries
 40 ns, ``scan_en`` and ``test_mode`` are held at 1, every regional gate is open
-through SCE, and the tester holds every reset port high. In test mode each
-domain's reset comes straight from its port, past ``rdd_reset_sync``, so that
-shifting through the synchronizer's flops can't reset a chain. No chain ends on
+through SCE, and the tester holds every reset port high. In test mode every
+``rdd_reset_sync`` passes its reset port straight through, so a FIFO side takes
+the AND of two reset ports, and shifting through the synchronizers' flops can't
+reset a chain. No chain ends on
 a synchronizer's first stage. Scan in and out are timed at 8 ns of the 40 ns
 period.
+
+Size
+----
+
+The first synthesis of the full design at ``BOUNDARIES_PER_WORD`` = 4 gives
+58,761 instances at the floorplan, after ABC's buffers are removed, against the
+requirements' target of about 31,000 as placed. The target is missed, and the
+clock tree, hold repair and placement buffering will add to the count.
+
+===================================  ====================  =====================
+Item                                 Planned               Trial netlist
+===================================  ====================  =====================
+instances                            about 31,000, placed  58,761, at floorplan
+flops                                                      8,319
+standard cells after scan (um2)      about 600,000         984,040
+core (um)                            2,374 x 1,187         2,668.80 x 1,334.34
+===================================  ====================  =====================
+
+The block keeps its wide data in flops. The 16-lane datapaths carry 128-bit
+words through the acquisition port register and lane tree, the response port
+register, skid entry and read capture, and the reducer's word register and two
+reduction stages with a min, max and sum for every lane. The column mean needs a
+32 x 33 multiplier, split over two stages. Each of the two column walkers holds
+B + 1 column ends of 44 bits and B adders of 44 bits. The 8,319 flops take
+49 um2 each, 408,000 um2 before scan replacement adds 14.5 um2 to each.
+
+A smaller ``BOUNDARIES_PER_WORD`` would shrink the segment selects, the small
+multipliers and the walkers, but 4 is the smallest setting that keeps the
+14-cycle latency at a step of 1.0, so it is kept.
 
 Sizes and margins
 -----------------
@@ -799,12 +1058,21 @@ entry FIFO depth                           8                  at most 62.5 M ent
                                                               117.5 M pops/s, plus about 3 core
                                                               cycles of pointer synchronization
 output FIFO depth                          16                 room flag for one pass of up to 8
+item queue                                 5                  behind ZOOM, one pass each
+pyramid entry queue                        5                  one entry a cycle with 3 reads in
+                                                              flight and 2 queued
+pyramid landing queue                      3                  reads in flight when ZOOM stops
+response port register and skid entry      2 words            registered ``rd_rsp_ready`` at one
+                                                              response a cycle
 tags                                       64                 6-bit tag, one reorder word each
 input logic after ``rd_req_ready``         4.85 ns            8.51 - 3.4 - 0.26
 input logic after ``col_ready``            7.66 ns            13.468 - 5.4 - 0.405
 AXI input logic                            8.01 ns            17.02 - 8.5 - 0.511
 column sum width                           32 bits            255 x 2^24 < 2^32
 position width                             36.16              (2^24 + 2,048 x 2^24) < 2^36
+walker column ends                         28.16              (B + 2) x 2^24 < 2^28 for B <= 8,
+                                                              because a walk stops at the first
+                                                              column past the record
 latency at step 1.0, B = 4                 13 cycles          budget 14
 reset length                               272.3 ns           longest chain 100.1 ns
 =========================================  =================  ======================================
