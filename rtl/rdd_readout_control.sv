@@ -69,6 +69,7 @@ module rdd_readout_control #(
   } state_t;
 
   state_t      state_q;
+  logic        primed_q;
   logic        go_seen_q;
   logic        abort_seen_q;
   logic        aborting_q;
@@ -80,8 +81,9 @@ module rdd_readout_control #(
   logic refuse;
   logic recip_ready;
 
-  assign go = (cmd_go_toggle != go_seen_q) && !cfg_in_reset;
-  assign abort = (cmd_abort_toggle != abort_seen_q) || cfg_in_reset || !acq_reset_n || !pix_reset_n;
+  // the clk_cfg toggles outlive a clk_core reset, so their first value after it is taken, not obeyed
+  assign go = primed_q && (cmd_go_toggle != go_seen_q) && !cfg_in_reset;
+  assign abort = (primed_q && (cmd_abort_toggle != abort_seen_q)) || cfg_in_reset || !acq_reset_n || !pix_reset_n;
   assign refuse = cfg_roll || acq_starting || (state_q != IDLE) || !acq_reset_n || !pix_reset_n
                   || (cmd_columns == 12'd0) || (cmd_columns > 12'd2048)
                   || (cmd_step[47:16] == 32'd0) || (cmd_step[47:40] != 8'd0)
@@ -141,6 +143,7 @@ module rdd_readout_control #(
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
+      primed_q <= 1'b0;
       go_seen_q <= 1'b0;
       abort_seen_q <= 1'b0;
       aborting_q <= 1'b0;
@@ -155,6 +158,7 @@ module rdd_readout_control #(
       rdo_refused_toggle <= 1'b0;
     end else begin
       state_q <= state_next;
+      primed_q <= 1'b1;
       go_seen_q <= cmd_go_toggle;
       abort_seen_q <= cmd_abort_toggle;
       outstanding_q <= outstanding_q + 7'(rd_req_fire) - 7'(rd_rsp_fire);

@@ -300,7 +300,12 @@ module rdd_regs #(
       if (write_fire) begin
         case (write_reg)
           IRQ_ENABLE: irq_enable_q <= write_value[5:0];
-          ROLL_WIDTH: roll_width_q <= (write_value[15:1] == 15'd0) ? 16'd2 : write_value[15:0];
+          ROLL_WIDTH: begin
+            // clk_acq takes the width without a synchronizer, so it may change only while stopped
+            if (!run_q) begin
+              roll_width_q <= (write_value[15:1] == 15'd0) ? 16'd2 : write_value[15:0];
+            end
+          end
           RAW_BASE: raw_base_q <= write_value[27:22];
           CMD_CHANNEL: cmd_channel_q <= write_value[1:0];
           CMD_COLUMNS: cmd_columns_q <= write_value[11:0];
