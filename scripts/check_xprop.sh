@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${XPROP_OUT:-build/scripts/xprop}
+mkdir -p "$out"
+
+# a netlist, or a copy of the RTL with a planted fault, replaces the RTL list
+if [[ -z ${DESIGN_FILES:-} ]]; then
+  DESIGN_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+fi
+
+library=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+models=(
+  "$library"/sg13g2_sram/verilog/RM_IHPSG13_1P_{512x64,256x64,256x48,64x64}_c2_bm_bist.v
+  "$library"/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+  "$library"/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+  "$library"/sg13g2_stdcell/verilog/sg13g2_udp.v
+)
+
+# compile, with XPROP_DEFINES=-DNETLIST for a flattened netlist
+# shellcheck disable=SC2086
+if ! iverilog -g2012 -DFUNCTIONAL ${XPROP_DEFINES:-} -s xprop_tb -o "$out/xprop.vvp" \
+    tests/xprop/xprop_tb.sv $DESIGN_FILES "${models[@]}" > "$out/compile.log" 2>&1; then
+  grep -v 'sorry:' "$out/compile.log" | head -20
+  echo "check-xprop: FAIL, the bench did not compile (see $out/compile.log)"
+  exit 1
+fi
+
+# simulate
+timeout 120 vvp -n "$out/xprop.vvp" > "$out/sim.log" 2>&1
+status=$?
+grep '^xprop:' "$out/sim.log"
+
+if ((status != 0)); then
+  echo "check-xprop: FAIL, vvp ended with status $status (see $out/sim.log)"
+  exit 1
+fi
+if grep -q '^xprop: FAIL' "$out/sim.log" || ! grep -q '^xprop: PASS' "$out/sim.log"; then
+  echo "check-xprop: FAIL"
+  exit 1
+fi
+echo "check-xprop: PASS"

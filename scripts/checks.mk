@@ -1,0 +1,31 @@
+CHECKS_OUT := build/scripts
+CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: check-xprop check-xprop-fault check-latency check-latency-fault
+
+check-xprop:
+	scripts/check_xprop.sh
+
+check-latency:
+	scripts/check_latency.sh
+
+# With the reset of col_valid removed from a copy of the output stage, the
+# four-state check must find col_valid unknown after the resets are released.
+check-xprop-fault:
+	mkdir -p $(CHECKS_OUT)/xprop-fault
+	sed '/col_valid <= 1.b0;/d' rtl/rdd_output.sv > $(CHECKS_OUT)/xprop-fault/rdd_output.sv
+	! cmp -s rtl/rdd_output.sv $(CHECKS_OUT)/xprop-fault/rdd_output.sv
+	if DESIGN_FILES="$(subst rtl/rdd_output.sv,$(CHECKS_OUT)/xprop-fault/rdd_output.sv,$(CHECKS_RTL))" \
+	  XPROP_OUT=$(CHECKS_OUT)/xprop-fault scripts/check_xprop.sh; then \
+	  echo "check-xprop passed with col_valid out of reset"; exit 1; fi
+	grep -Eq '^xprop: FAIL, [1-9][0-9]* unknown values after release.*first: col_valid' \
+	  $(CHECKS_OUT)/xprop-fault/sim.log
+	echo "check-xprop failed on col_valid out of reset, as it must"
+
+# Two boundaries per word take eight passes over a word at a step of 1.0, which
+# the specification shows to miss the latency budget.
+check-latency-fault:
+	if BOUNDARIES_PER_WORD=2 LATENCY_OUT=$(CHECKS_OUT)/latency-fault scripts/check_latency.sh; then \
+	  echo "check-latency passed with BOUNDARIES_PER_WORD at 2"; exit 1; fi
+	grep -Eq '^latency: step 1.0: worst latency [0-9]+ cycles, above 14' $(CHECKS_OUT)/latency-fault/sim.log
+	echo "check-latency failed at a step of 1.0 with BOUNDARIES_PER_WORD at 2, as it must"
