@@ -700,7 +700,15 @@ class rdd_bench;
     start_acquisition(0, 2);
     set_channels(1, 0, 0, 0);
     front_gap_percent = 0;
-    front_words_left = 540000;
+    front_words_left = 575000;
+
+    // the other channels' counts stay at 0 while channel 0 publishes
+    while (front_sent[0] < 200000)
+      @(posedge bus.clk_acq);
+    for (int channel = 1; channel < 4; channel++) begin
+      expect_register(WORD_COUNT + 8'(4 * channel), 32'h1FFFFF, 32'h0, "word count of an idle channel");
+      expect_register(BLOCK_COUNT + 8'(4 * channel), 32'h07FF07FF, 32'h0, "block count of an idle channel");
+    end
 
     // a command accepted as fine entry 255 completes level-1 block 15 and level-2 block 0
     while (front_sent[0] < 262144)
@@ -709,6 +717,10 @@ class rdd_bench;
     readout(make_command(0, 0.0, 4194304.0, 1));
     while (front_words_left > 0)
       @(posedge bus.clk_acq);
+
+    // words of another channel once channel 0 is past 2^19 words
+    set_channels(0, 1, 0, 0);
+    acquire(100, 0);
     stop_acquisition();
     front_pattern_words = 0;
 
@@ -720,7 +732,7 @@ class rdd_bench;
     readout(make_command(0, 123456.75, 262145.0, 3));
 
     // fine entries on both sides of the boundary between the macro pairs
-    readout(make_command(0, 16384.0 * 500, 16384.0, 40));
+    readout(make_command(0, 16384.0 * 500, 16384.0, 64));
     readout(make_command(0, 16384.0 * 508 + 5.5, 65536.25, 2));
     $display("level2: a record filled to 2^20 words is not simulated");
   endtask
