@@ -398,7 +398,8 @@ Reserved bits read 0 and ignore writes. The ID value is given for the default
    * - ROLL_WIDTH
      - 15:0
      - Roll column width W in words. A write that would store 0 or 1 stores 2.
-       clk_acq takes the value at a start.
+       A write while CTRL.RUN is 1 is ignored, because clk_acq takes the value
+       at a start without a synchronizer.
    * - RAW_BASE
      - 27:22
      - Base of the raw record in the hub. Bits 21:0 read 0.
@@ -495,8 +496,9 @@ Where requests meet
        after the reset is released (order free). READOUT_STATUS shows ACTIVE 0
        and ABORTED 1 in either case.
    * - command and rst_core_n
-     - A GO written while clk_core is in reset is dropped. An active readout
-       ends at once with READOUT_STATUS at 0. READOUT_DONE and CMD_REFUSED may
+     - A GO written before or while clk_core is in reset is dropped, whatever
+       the number of earlier GO writes. An active readout ends at once with
+       READOUT_STATUS at 0. READOUT_DONE and CMD_REFUSED may
        be set around the reset (order free), and RESET_ENDED is set if CTRL.RUN
        was 1.
    * - column port and rst_core_n
@@ -524,9 +526,9 @@ Where requests meet
    * - stop while STARTING
      - Acquisition stops. RUNNING may rise briefly before it falls (order free),
        and STARTING falls.
-   * - ROLL_WIDTH written while STARTING
-     - The new width may or may not apply to the acquisition that is starting
-       (order free). It applies from the next start in any case.
+   * - ROLL_WIDTH written while STARTING or RUNNING
+     - The write is ignored and the register keeps its value, because CTRL.RUN
+       is 1. Write the width while stopped.
    * - start while entries of the previous record are in the entry FIFO
      - They are not written. The pyramid and counts hold the new record only.
    * - response and rst_core_n

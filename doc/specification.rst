@@ -744,7 +744,8 @@ Hold uncertainty is 0.05 ns on every clock. Timing is closed at the slow corner
    * - clk_cfg to clk_acq
      - ROLL_WIDTH
      - taken from the register in the first SETUP cycle, after the synchronized
-       RUN has risen, with no synchronizer, as a setting that is stable by then
+       RUN has risen, with no synchronizer; the register ignores writes while
+       CTRL.RUN is 1, so the value is stable by then
    * - clk_cfg and clk_core
      - command, toggles, status, counts, events
      - timed as synchronous; events from clk_core travel as toggles or as
