@@ -1,0 +1,99 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+THREADS ?= 8
+FLOW := build/flow
+RESULTS := $(FLOW)/results
+LOGS := $(FLOW)/logs
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc)
+
+# synthesis
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(FLOW) RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) REPORTS_DIR=$(FLOW)/reports \
+  OBJECTS_DIR=$(FLOW)/objects NUM_CORES=$(THREADS)
+
+$(RESULTS)/1_synth.v: $(RTL) design.json flow/config.mk $(SDC)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $@
+
+# floorplan, scan replacement, power grid and placement
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.v flow/floorplan.tcl flow/load.tcl $(SDC)
+	mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(RESULTS)/3_scan.odb: $(RESULTS)/2_floorplan.odb flow/scan.tcl flow/load.tcl
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/3_scan.log
+
+$(RESULTS)/4_pdn.odb: $(RESULTS)/3_scan.odb flow/pdn.tcl flow/load.tcl
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/4_pdn.log
+
+$(RESULTS)/5_place.odb: $(RESULTS)/4_pdn.odb flow/place.tcl flow/load.tcl $(SDC)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_place.log
+
+$(FLOW)/reports/5_place_%.txt: $(RESULTS)/5_place.odb flow/timing.tcl $(SDC)
+	MODE=$* $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/5_place_$*.log
+
+.PHONY: synth floorplan place
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/5_place.odb $(FLOW)/reports/5_place_func.txt $(FLOW)/reports/5_place_shift.txt
+
+# checks
+.PHONY: bench early check-floorplan check-floorplan-fault model ci
+
+bench:
+	signoff run signoff/tipton_rdd.toml --only lock,design,bench -j 2 --out build/signoff/bench
+
+early: $(RESULTS)/5_place.odb
+	signoff run signoff/tipton_rdd.toml --early $(RESULTS)/5_place.odb -j $(THREADS) --out build/signoff/early
+
+check-floorplan: $(RESULTS)/5_place.odb
+	PLACED=$(RESULTS)/5_place.odb GLOBAL=$(RESULTS)/5_1_global.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# One macro turned by 90 degrees must make the floorplan check fail on its orientation.
+check-floorplan-fault: $(RESULTS)/5_place.odb
+	mkdir -p $(FLOW)/fault
+	printf '%s\n' 'read_db $(RESULTS)/5_place.odb' \
+	  'foreach inst [[ord::get_db_block] getInsts] {' \
+	  '  if {[[$$inst getMaster] isBlock] && [string match *u_rob_hi* [$$inst getName]]} {' \
+	  '    $$inst setPlacementStatus PLACED' \
+	  '    $$inst setOrient R90' \
+	  '    $$inst setPlacementStatus FIRM' \
+	  '  }' \
+	  '}' \
+	  'write_db $(FLOW)/fault/rotated.odb' > $(FLOW)/fault/rotate.tcl
+	$(OPENROAD) $(FLOW)/fault/rotate.tcl
+	if PLACED=$(FLOW)/fault/rotated.odb GLOBAL=$(RESULTS)/5_1_global.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/fault/check.log 2>&1; then \
+	  echo "check-floorplan passed a rotated macro"; exit 1; fi
+	grep -q 'orientation: FAIL' $(FLOW)/fault/check.log
+	echo "check-floorplan failed on the rotated macro, as it must"
+
+model:
+	$(MAKE) -C model
+
+# Each step runs even when an earlier one failed, and prints its own result line.
+CI_STEPS := bench place early check-floorplan check-floorplan-fault
+ci:
+	@failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	  else \
+	    echo "ci: $$step failed in $$((SECONDS - start)) s"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -1,0 +1,43 @@
+source flow/load.tcl
+read_db $results/4_pdn.odb
+read_constraints
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# port buffers
+buffer_ports
+
+# global placement
+# Timing-driven placement sizes and buffers only virtually here, so the utilization at
+# global placement is that of the netlist itself.
+global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density 0.6 \
+  -pad_left 1 -pad_right 1
+write_db $results/5_1_global.odb
+estimate_parasitics -placement
+report_design_area
+
+# repair at both corners
+# Setup repair follows the worst path of each group only, because a repair of every failing
+# endpoint runs for a long time while the RTL still misses by nanoseconds.
+repair_design
+repair_timing -setup -repair_tns 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# results
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# supply
+# Every placed cell and macro must reach the grid.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/5_place.odb
+save_image -resolution 2.0 $reports/5_place.png
