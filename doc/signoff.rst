@@ -1,0 +1,150 @@
+tipton-rdd sign-off
+===================
+
+The sign-off command judges timing, power, the grid, routing, DRC and LVS.
+Three targets of the specification lie outside it and are measured by the
+project's own layout checks: the outline and starting utilization, the
+absence of TopMetal2 together with the kit's TopMetal2 spacing rule, and DC
+electromigration on the supply grid. Each check prints one line that begins
+with its name and PASS or FAIL, and exits non-zero on a miss and when its
+input is missing or cannot be read.
+
+=================  =========================================  ====================================
+make target        input                                      limit
+=================  =========================================  ====================================
+``check-outline``  database at global placement               2:1 within one row, 52% within 0.15
+``check-tm2``      final GDS                                  no TopMetal2, TM2.bR
+``check-em``       final database and the ir check's current  DC current density of the kit
+                   files
+=================  =========================================  ====================================
+
+The inputs can be given on the make command line as ``OUTLINE_DB``,
+``TM2_GDS``, ``EM_DB`` and ``EM_IR``.
+
+Outline and starting utilization
+--------------------------------
+
+The specification fixes the outline at RTL freeze: a starting utilization of
+52% and a 2:1 outline whose long side faces south. ``check-outline`` reads the
+database written right after global placement, before any repair, and
+measures the core and the die, each as width (along the south edge) and
+height.
+
+The outline passes when the width differs from twice the height by one row
+(3.78 um) or less, for the core and for the die. The core height is a whole
+number of rows, so the nearest height to half of a given width lies within
+half a row of it, which is one row on the width's scale.
+
+Utilization is the area of every standard cell and macro over the core area.
+Fill and decap cells are left out. Every instance must be placed. The figure
+passes within a tolerance of
+
+    52% x (row / H + site / 2W)
+
+which is half of the step between two neighbouring 2:1 outlines. A core one
+row taller is also two rows wider, so utilization moves by about
+2 x row / H of itself per step, and the nearest outline can miss the target by
+half of that. Half a site in the width adds a little more. With a core of
+2,668.80 x 1,334.34 um, rows of 3.78 um and sites of 0.48 um the tolerance is
+0.15 points. The floorplan estimates the placed area before scan replacement
+and the port buffers exist, so a larger miss means that the estimate, not the
+quantization, is off.
+
+TopMetal2
+---------
+
+TopMetal2 belongs to the chip, so the block draws nothing on it.
+``check-tm2`` reads the GDS flat and counts shapes on every purpose of the
+TopMetal2 layer. The layer numbers are read from the kit's KLayout layer
+properties at run time.
+
+Should the block draw TopMetal2, the check also holds the drawn shapes to the
+kit's TM2.bR rule, which the requirements name for power straps and rings as
+well: lines must stand at least 5 um apart where one of them is 5 um wide or
+wider and they run side by side for more than 50 um. The wide parts are found
+by an opening of 2.5 um. A marker is every drawn edge that faces a wide edge
+closer than 5 um with a projected run of more than 50 um, across the gap
+between two shapes or within the notch of one merged shape, such as two straps
+joined by a ring. The check is made without shielding, because each wide edge
+lies on a drawn edge, and a shielded check then finds no pair at all.
+
+Electromigration
+----------------
+
+The sign-off command's ir check solves the static grid at the workload's power
+and leaves the current of every resistor of each supply net in
+``ir/NET.current.csv`` (amperes), but it does not judge current density.
+``check-em`` reads those files with the database that the check analysed, and
+holds every segment and via to the DCCURRENTDENSITY AVERAGE values of the
+kit's technology LEF.
+
+===================  ================
+layer                DC limit
+===================  ================
+Metal1               1 mA per um
+Metal2 to Metal5     2 mA per um
+TopMetal1            15 mA per um
+Via1 to Via4         0.4 mA per cut
+TopVia1              1.4 mA per cut
+===================  ================
+
+Each line of the current file joins two nodes. Where both lie on one layer the
+line is a wire segment, and its width is taken from the net's shapes on that
+layer: special wires, via pads and macro pins, or a cell pin where the segment
+touches none of those. The solver passes rail current through the nodes of
+cell pins that overlap a rail, so the width at a node is the smaller side of
+the widest grid shape that holds it, or of a grid shape that the segment
+touches, and the segment is judged by the narrower of its two nodes. Where
+the nodes lie on adjacent layers the line is a via array, found where the box
+between the two nodes touches a via of that cut layer. The solver places each
+node on its own layer's grid, which can lie just outside the array. The
+current is shared evenly by the array's cuts. A line that cannot be read, a
+node on no shape of its net, a via that cannot be found, a layer with no limit
+and a supply net without a current file each fail the check.
+
+The check prints the worst ratio of current to limit for each net and layer,
+with its place, and passes when every ratio is 1 or less. Only the average DC
+limit is judged, because the LEF gives no RMS or peak limit.
+
+Fault demonstrations
+--------------------
+
+Each check has a ``-fault`` target that runs it on a spoiled copy of its input
+and passes only if the check fails for the planted reason.
+
+=========================  =======================================================  ============================================
+target                     spoiled input                                            expected result
+=========================  =======================================================  ============================================
+``check-outline-fault``    core and die one row lower; outline two 2:1 steps        2:1 fails; utilization fails
+                           smaller
+``check-tm2-fault``        six TopMetal2 pairs, three of them against TM2.bR        exactly 3 markers
+                           (wide pair, wide beside narrow, ring notch) and three
+                           within it (5 um apart, 4.9 um wide, 40 um run)
+``check-em-fault``         one TopVia1 array of VDD at 20 mA; one line cut short    TopVia1 over its limit; the line is not read
+=========================  =======================================================  ============================================
+
+Results
+-------
+
+No routed database exists yet, so ``check-tm2`` and ``check-em`` ran on
+stand-ins: a GDS streamed from the database at global placement, and currents
+from OpenROAD's own grid analysis of that placement after legalization, with
+the tool's default activity (84 mW) instead of the workload. The sign-off
+command's current files come from the same analysis command, with the same
+columns. The electromigration figures are estimates until the ir check has
+run on the routed design.
+
+==================  ===============================================  ==========================================
+check               input                                            result
+==================  ===============================================  ==========================================
+outline             global placement                                 pass: core 2,668.80 x 1,334.34 um,
+                                                                     die 2,713.92 x 1,357.02 um, 52.01%
+TopMetal2           GDS streamed from global placement               pass: no shape on TopMetal2
+electromigration    legalized placement, default activity            pass: worst 0.87 of the limit, Metal1 rail
+                                                                     of VDD beside a via stack (0.38 mA in
+                                                                     0.44 um); every via 0.13 or less
+==================  ===============================================  ==========================================
+
+The Metal1 rails carry most of the load beside each via stack, and the figure
+scales with power, so the rail is the first place to look when the workload's
+power is known.
