@@ -97,3 +97,7 @@ ci:
 	  fi; \
 	done; \
 	exit $$failed
+
+# own checks
+include scripts/checks.mk
+include scripts/layout_checks.mk
