@@ -22,6 +22,10 @@ report_design_area
 # endpoint runs for a long time while the RTL still misses by nanoseconds.
 repair_design
 repair_timing -setup -repair_tns 0
+
+# Timing repair leaves a few long nets into the macros over their slew limit, so the
+# electrical repair runs once more.
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -40,4 +44,6 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 write_db $results/5_place.odb
-save_image -resolution 2.0 $reports/5_place.png
+# picture without the supply nets, which would hide the cells
+save_image -resolution 2.0 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $reports/5_place.png
