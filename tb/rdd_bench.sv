@@ -142,7 +142,7 @@ class rdd_bench;
   endtask
 
   // The front end holds acq_valid low from the RUN write until RUNNING reads 1.
-  task automatic start_acquisition(bit roll, int width);
+  task automatic start_acquisition(bit roll, int width, int width_while_starting = -1);
     logic [31:0] control;
     front_end_idle();
     front_recording = 0;
@@ -154,7 +154,13 @@ class rdd_bench;
     restart_record();
     roll_checked = 0;
     cfg_write(CTRL, {30'b0, roll, 1'b1});
+    if (width_while_starting >= 0) begin
+      expect_register(STATUS, 32'h3, 32'h2, "STATUS.STARTING before a ROLL_WIDTH write");
+      cfg_write(ROLL_WIDTH, width_while_starting);
+    end
     wait_register(STATUS, 32'h3, 32'h1, 100.0 * 2.0 * 8.5106, "acquisition start");
+    if (width_while_starting >= 0)
+      expect_register(ROLL_WIDTH, 32'hFFFF, roll_width, "ROLL_WIDTH written while STARTING");
     front_recording = 1;
   endtask
 
@@ -731,6 +737,29 @@ class rdd_bench;
     readout(make_command(0, 0.0, 1048576.0, 9));
     readout(make_command(0, 123456.75, 262145.0, 3));
 
+    // A level-2 entry costs the read side one cycle, like any pyramid entry, so
+    // word 262144 is requested as early as in a readout that starts with it.
+    begin
+      readout_t raw_first;
+      readout_t level2_first;
+      longint raw_wait;
+      longint level2_wait;
+      issue_readout(make_command(0, 4194304.0, 1024.0, 1), raw_first);
+      finish_readout(raw_first, 0, 50000.0);
+      issue_readout(make_command(0, 0.0, 4195328.0, 1), level2_first);
+      finish_readout(level2_first, 0, 50000.0);
+      if (hub_requests.size() <= level2_first.first_request || level2_first.first_request <= raw_first.first_request) begin
+        fail("no raw read behind level-2 block 0");
+      end else begin
+        raw_wait = longint'(hub_request_cycle[raw_first.first_request]) - longint'(raw_first.go_cycle);
+        level2_wait = longint'(hub_request_cycle[level2_first.first_request]) - longint'(level2_first.go_cycle);
+        $display("level2: first raw read %0d cycles after GO, %0d behind level-2 block 0", raw_wait, level2_wait);
+        if (level2_wait > raw_wait + 4)
+          fail($sformatf("raw read behind level-2 block 0 issued %0d cycles after GO, %0d without the block",
+                         level2_wait, raw_wait));
+      end
+    end
+
     // fine entries on both sides of the boundary between the macro pairs
     readout(make_command(0, 16384.0 * 500, 16384.0, 64));
     readout(make_command(0, 16384.0 * 508 + 5.5, 65536.25, 2));
@@ -962,6 +991,65 @@ class rdd_bench;
     cfg_write(RAW_BASE, {4'b0, base, 22'b0});
     sink_mode = READY_HIGH;
     readout(make_command(0, 5.0, 30.0, 1300));
+
+    // GO writes before rst_core_n, an odd and an even number of them, and a GO during it
+    for (int pass = 0; pass < 3; pass++) begin
+      start_acquisition(0, 2);
+      set_channels(1, 0, 0, 0);
+      acquire(600, 0);
+      stop_acquisition();
+      readout(make_command(0, 0.0, 16.0, 500));
+      if (go_writes % 2 != ((pass == 0) ? 1 : 0))
+        readout(make_command(0, 24.0, 17.5, 400));
+      check_core_reset_drops_go(pass == 2);
+    end
+  endtask
+
+  // After rst_core_n no readout may start by itself, whatever the clk_cfg GO toggle holds.
+  task automatic check_core_reset_drops_go(bit go_during_reset);
+    logic [31:0] data;
+    int records;
+    int requests;
+    int parity;
+    real limit;
+    records = received.size();
+    requests = hub_requests.size();
+    bus.rst_core_n = 1'b0;
+    if (go_during_reset) begin
+      repeat (4) @(posedge bus.clk_cfg);
+      cfg_write(CMD_GO, 32'h1);
+    end
+    parity = go_writes % 2;
+    #(reset_minimum_ns);
+    bus.rst_core_n = 1'b1;
+    limit = $realtime + 3000.0;
+    while ($realtime < limit) begin
+      cfg_read(READOUT_STATUS, data);
+      if ((data & 32'h70FFF) != 32'h0) begin
+        fail($sformatf("READOUT_STATUS 0x%08h after rst_core_n with %0d GO writes before its end", data,
+                       go_writes));
+        break;
+      end
+      cfg_read(STATUS, data);
+      if (data[2]) begin
+        fail($sformatf("STATUS.READOUT_ACTIVE after rst_core_n with %0d GO writes before its end", go_writes));
+        break;
+      end
+    end
+    if (hub_requests.size() != requests || received.size() != records)
+      fail($sformatf("%0d reads and %0d records after rst_core_n without a new GO",
+                     hub_requests.size() - requests, received.size() - records));
+    $display("%0.1f ns: rst_core_n with %s GO count %0d", $realtime, parity ? string'("odd") : string'("even"), go_writes);
+    expect_register(CTRL, 32'h1, 32'h0, "CTRL.RUN after rst_core_n");
+    cfg_write(EVENTS, 32'h3F);
+
+    // a new GO works
+    start_acquisition(0, 2);
+    acquire(300, 0);
+    stop_acquisition();
+    readout(make_command(0, 8.0, 20.0, 200));
+    if (hub_tags.size() > requests && hub_tags[requests] != 0)
+      fail($sformatf("first read after rst_core_n carries tag %0d", hub_tags[requests]));
   endtask
 
   // resets at their minimum length from random states
@@ -1145,14 +1233,16 @@ class rdd_bench;
     readout(make_command(0, 0.0, 16.0, 64));
     readout(make_command(1, 0.0, 16.0, 64));
 
-    // roll, zoom while acquiring, and roll again
+    // roll, zoom while acquiring, and roll again; ROLL_WIDTH holds while RUN is 1
     roll_state = ROLL_MAYBE;
-    start_acquisition(1, 16);
+    start_acquisition(1, 16, 5);
     set_channels(0, 1, 1, 0);
     front_gap_percent = 20;
     front_words_left = 1000000;
     wait_ns(1000.0);
     roll_state = ROLL_REQUIRED;
+    cfg_write(ROLL_WIDTH, 32'd3);
+    expect_register(ROLL_WIDTH, 32'hFFFF, 32'd16, "ROLL_WIDTH written while RUNNING");
     wait_ns(4000.0);
     roll_state = ROLL_MAYBE;
     wait_ns(500.0);
@@ -1175,6 +1265,8 @@ class rdd_bench;
     check_roll_complete();
     stop_acquisition();
     check_roll_complete();
+    cfg_write(ROLL_WIDTH, 32'd9);
+    expect_register(ROLL_WIDTH, 32'hFFFF, 32'd9, "ROLL_WIDTH written after a stop");
 
     // ROLL set during a readout aborts it; ROLL cleared aborts nothing
     sink_mode = READY_RANDOM;
@@ -1249,6 +1341,7 @@ class rdd_bench;
     logic [7:0] read_only[13] = '{STATUS, EVENTS, CMD_GO, READOUT_STATUS, ROLL_OVERRUNS, 8'h40, 8'h44, 8'h48,
                                   8'h4C, 8'h50, 8'h54, 8'h58, 8'h5C};
     logic [7:0] unmapped[5] = '{8'h3C, 8'h64, 8'h70, 8'hA0, 8'hFC};
+    logic [31:0] current[9];
     readout_t result;
     logic [31:0] data;
     command_t legal;
@@ -1268,10 +1361,12 @@ class rdd_bench;
       fail("cfg_irq high after reset");
 
     // byte strobes, with address and data presented apart
+    foreach (writable[index])
+      current[index] = writable[index].reset;
     cfg_split = 6;
     foreach (writable[index]) begin
       logic [31:0] value;
-      value = writable[index].reset;
+      value = current[index];
       for (int trial = 0; trial < 8; trial++) begin
         logic [31:0] written;
         logic [3:0] strobe;
@@ -1288,6 +1383,10 @@ class rdd_bench;
         expect_register(writable[index].address, 32'hFFFFFFFF, value,
                         $sformatf("write 0x%08h strobe %b", written, strobe));
       end
+      current[index] = value;
+      foreach (writable[other])
+        expect_register(writable[other].address, 32'hFFFFFFFF, current[other],
+                        $sformatf("after writes to 0x%02h", writable[index].address));
     end
     cfg_split = 0;
     cfg_write(IRQ_ENABLE, 32'h0);

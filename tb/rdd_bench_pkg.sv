@@ -66,6 +66,7 @@ package rdd_bench_pkg;
   int              hub_stall_length = 1;
   int              hub_response_stall = 0;
   int              hub_requests[$];
+  longint unsigned hub_request_cycle[$];
   int              hub_tags[$];
   int              hub_outstanding = 0;
   int              hub_peak_outstanding = 0;
@@ -101,6 +102,8 @@ package rdd_bench_pkg;
   bit              cfg_cut[int];
   longint unsigned cfg_done_cycle[int];
   int              cfg_response_stall = 0;
+  // GO writes performed since the last rst_cfg_n, which the GO toggle follows
+  int              go_writes = 0;
   // a write may present its address and data apart: longest gap in cycles, and
   // the order (0 either, 1 address first, 2 data first)
   int              cfg_split = 0;

@@ -60,6 +60,7 @@ module rdd_cfg_master (
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges <= reset_edges + 1;
+      go_writes = 0;
       // a transfer at the first edge may still be performed
       if (reset_edges > 0 && ((cfg_awvalid && cfg_awready) || (cfg_wvalid && cfg_wready)
                               || (cfg_arvalid && cfg_arready)))
@@ -91,6 +92,8 @@ module rdd_cfg_master (
         fail("write response without a complete write");
       else if (cfg_bresp != 2'b00)
         fail($sformatf("write response %0d, not OKAY", cfg_bresp));
+      if (state == WRITE && cfg_awaddr == CMD_GO && held_data[0] && held_strobe[0])
+        go_writes++;
       if (state == WRITE)
         complete('0, 0);
     end

@@ -105,6 +105,7 @@ module rdd_hub (
         if (hub_outstanding > hub_peak_outstanding)
           hub_peak_outstanding = hub_outstanding;
         hub_requests.push_back(int'(address));
+        hub_request_cycle.push_back(core_cycle);
         hub_tags.push_back(int'(rd_req_tag));
       end
 
