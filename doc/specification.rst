@@ -958,8 +958,8 @@ Group              Pins  Order, west to east
 =================  ====  ==================================================================
 acquisition tap    132   ``clk_acq``, ``acq_valid``, ``acq_channel``, ``acq_data``
 read request       36    ``rd_req_valid``, ``rd_req_ready``, ``rd_req_addr``, ``rd_req_tag``
-read data          137   ``rd_rsp_valid``, ``rd_rsp_ready``, ``rd_rsp_tag``, ``rd_rsp_data``,
-                         ``clk_core``
+read data          137   ``clk_core``, ``rd_rsp_valid``, ``rd_rsp_ready``, ``rd_rsp_tag``,
+                         ``rd_rsp_data``
 column output      40    ``col_valid``, ``col_ready``, ``col_data``, ``clk_pix``
 =================  ====  ==================================================================
 

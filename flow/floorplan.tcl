@@ -240,7 +240,7 @@ proc place_west {names top pitch} {
 
 set acquisition [ports_of {clk_acq acq_valid acq_channel* acq_data*}]
 set request [ports_of {rd_req_valid rd_req_ready rd_req_addr* rd_req_tag*}]
-set response [ports_of {rd_rsp_valid rd_rsp_ready rd_rsp_tag* rd_rsp_data* clk_core}]
+set response [ports_of {clk_core rd_rsp_valid rd_rsp_ready rd_rsp_tag* rd_rsp_data*}]
 set column [ports_of {col_valid col_ready col_data* clk_pix}]
 set configuration [ports_of {
   clk_cfg cfg_awvalid cfg_awready cfg_awaddr* cfg_wvalid cfg_wready cfg_wdata* cfg_wstrb*

@@ -139,7 +139,7 @@ proc ports_of {patterns} {
 set south [ports_of {
   clk_acq acq_valid acq_channel* acq_data*
   rd_req_valid rd_req_ready rd_req_addr* rd_req_tag*
-  rd_rsp_valid rd_rsp_ready rd_rsp_tag* rd_rsp_data* clk_core
+  clk_core rd_rsp_valid rd_rsp_ready rd_rsp_tag* rd_rsp_data*
   col_valid col_ready col_data* clk_pix
 }]
 set west [ports_of {
