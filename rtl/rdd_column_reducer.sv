@@ -51,6 +51,35 @@ module rdd_column_reducer #(
     return (left > right) ? left : right;
   endfunction
 
+  // S times R as two carry-save rows, bits 39:0 only, because no adder that wide fits the cycle
+  function automatic logic [1:0][39:0] product_rows(input logic [31:0] sum, input logic [32:0] recip);
+    logic [47:0][39:0] row;
+    logic [39:0] sum_bits;
+    logic [39:0] carry_bits;
+    int count;
+    int next;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      row[bit_index] = sum[bit_index] ? (40'(recip) << bit_index) : 40'd0;
+    end
+    count = 32;
+    while (count > 2) begin
+      next = 0;
+      for (int group = 0; group + 2 < count; group += 3) begin
+        sum_bits = row[group] ^ row[group+1] ^ row[group+2];
+        carry_bits = (row[group] & row[group+1]) | (row[group] & row[group+2]) | (row[group+1] & row[group+2]);
+        row[next] = sum_bits;
+        row[next+1] = carry_bits << 1;
+        next += 2;
+      end
+      for (int group = (count / 3) * 3; group < count; group++) begin
+        row[next] = row[group];
+        next += 1;
+      end
+      count = next;
+    end
+    return {row[1], row[0]};
+  endfunction
+
   // bypass select with lane masks
   logic                  take;
   logic [15:0]           start_flags;
@@ -335,24 +364,26 @@ module rdd_column_reducer #(
   logic [7:0]  open_min_q;
   logic [7:0]  open_max_q;
   logic [31:0] open_sum_q;
+  logic        open_fresh_q;
   logic [10:0] column_q;
   logic [7:0]  merged_min;
   logic [7:0]  merged_max;
   logic [31:0] merged_sum;
 
+  // a readout starts with an empty column by masking the accumulators, so the start reaches one flop
   always_comb begin
-    merged_min = minimum(open_min_q, r3_min[0]);
-    merged_max = maximum(open_max_q, r3_max[0]);
-    merged_sum = open_sum_q + r3_head_sum;
+    merged_min = minimum(open_min_q | {8{open_fresh_q}}, r3_min[0]);
+    merged_max = maximum(open_max_q & {8{!open_fresh_q}}, r3_max[0]);
+    merged_sum = (open_sum_q & {32{!open_fresh_q}}) + r3_head_sum;
   end
 
   logic                  m_final;
   logic [B-1:0]          m_valid;
-  logic [B-1:0]          m_wide;
   logic [B-1:0][7:0]     m_min;
   logic [B-1:0][7:0]     m_max;
   logic [31:0]           m_sum;
   logic [B-1:1][11:0]    m_small_sum;
+  logic [B-1:1][16:0]    m_small_recip;
   logic [10:0]           m_column;
   logic [32:0]           m_recip;
 
@@ -361,28 +392,22 @@ module rdd_column_reducer #(
       open_min_q <= 8'hff;
       open_max_q <= 8'h00;
       open_sum_q <= '0;
+      open_fresh_q <= 1'b1;
       column_q <= '0;
       m_final <= 1'b0;
       m_valid <= '0;
-      m_wide <= '0;
       m_min <= '0;
       m_max <= '0;
       m_sum <= '0;
       m_small_sum <= '0;
+      m_small_recip <= '0;
       m_column <= '0;
       m_recip <= '0;
-    end else if (rdo_start) begin
-      open_min_q <= 8'hff;
-      open_max_q <= 8'h00;
-      open_sum_q <= '0;
-      column_q <= '0;
-      m_valid <= '0;
     end else begin
       for (int slot = 0; slot < B; slot++) begin
-        m_valid[slot] <= r3_valid && (COUNT_BITS'(slot) < r3_count);
+        m_valid[slot] <= r3_valid && !rdo_start && (COUNT_BITS'(slot) < r3_count);
       end
       m_final <= r3_final;
-      m_wide <= r3_wide;
       m_min <= r3_min;
       m_max <= r3_max;
       m_min[0] <= merged_min;
@@ -390,10 +415,15 @@ module rdd_column_reducer #(
       m_sum <= merged_sum;
       for (int slot = 1; slot < B; slot++) begin
         m_small_sum[slot] <= r3_sum[slot];
+        m_small_recip[slot] <= r3_wide[slot] ? recip_small_wide : recip_small_narrow;
       end
       m_column <= column_q;
       m_recip <= r3_wide[0] ? recip_wide : recip_narrow;
-      if (r3_valid) begin
+      if (rdo_start) begin
+        open_fresh_q <= 1'b1;
+        column_q <= '0;
+      end else if (r3_valid) begin
+        open_fresh_q <= 1'b0;
         column_q <= column_q + 11'(r3_count);
         if (r3_count == '0) begin
           open_min_q <= merged_min;
@@ -414,8 +444,7 @@ module rdd_column_reducer #(
   logic [B-1:0][7:0]  x1_min;
   logic [B-1:0][7:0]  x1_max;
   logic [10:0]        x1_column;
-  logic [23:0]        x1_low;
-  logic [23:0]        x1_high;
+  logic [1:0][39:0]   x1_rows;
   logic [B-1:1][7:0]  x1_small_mean;
 
   always_ff @(posedge clk_zoom or negedge rst_n) begin
@@ -425,8 +454,7 @@ module rdd_column_reducer #(
       x1_min <= '0;
       x1_max <= '0;
       x1_column <= '0;
-      x1_low <= '0;
-      x1_high <= '0;
+      x1_rows <= '0;
       x1_small_mean <= '0;
     end else begin
       x1_final <= m_final;
@@ -434,11 +462,10 @@ module rdd_column_reducer #(
       x1_min <= m_min;
       x1_max <= m_max;
       x1_column <= m_column;
-      x1_low <= 24'(({24'd0, m_sum[15:0]} * {7'd0, m_recip}) >> 16);
-      x1_high <= 24'({8'd0, m_sum[31:16]} * m_recip[23:0]);
+      x1_rows <= product_rows(m_sum, m_recip);
       // a segment inside one word is at most 15 samples, where (S * ceil(2^16/n)) >> 16 is exact
       for (int slot = 1; slot < B; slot++) begin
-        x1_small_mean[slot] <= 8'(({17'd0, m_small_sum[slot]} * {12'd0, m_wide[slot] ? recip_small_wide : recip_small_narrow}) >> 16);
+        x1_small_mean[slot] <= 8'(({17'd0, m_small_sum[slot]} * {12'd0, m_small_recip[slot]}) >> 16);
       end
     end
   end
@@ -464,7 +491,7 @@ module rdd_column_reducer #(
       x2_min <= x1_min;
       x2_max <= x1_max;
       x2_column <= x1_column;
-      x2_mean[0] <= 8'((x1_low + x1_high) >> 16);
+      x2_mean[0] <= 8'((x1_rows[0] + x1_rows[1]) >> 32);
       for (int slot = 1; slot < B; slot++) begin
         x2_mean[slot] <= x1_small_mean[slot];
       end
