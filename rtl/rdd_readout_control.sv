@@ -74,6 +74,8 @@ module rdd_readout_control #(
   logic        abort_seen_q;
   logic        aborting_q;
   logic [6:0]  outstanding_q;
+  logic        snapshot_load_q;
+  logic        divide_start_q;
 
   // command checks
   logic go;
@@ -90,15 +92,7 @@ module rdd_readout_control #(
                   || (cmd_start[47:40] != 8'd0);
 
   // records written and the normal end
-  logic [3:0] written;
   logic       last_written;
-
-  always_comb begin
-    written = '0;
-    for (int lane = 0; lane < B; lane++) begin
-      written = written + 4'(rec_valid[lane] && rec_ready);
-    end
-  end
 
   assign last_written = (|rec_valid) && rec_ready && rec_final;
 
@@ -151,6 +145,8 @@ module rdd_readout_control #(
       zoom_active <= 1'b0;
       zoom_ending <= 1'b0;
       rdo_start <= 1'b0;
+      snapshot_load_q <= 1'b0;
+      divide_start_q <= 1'b0;
       rdo_run <= 1'b0;
       rdo_aborted <= 1'b0;
       rdo_refused <= 1'b0;
@@ -174,6 +170,12 @@ module rdd_readout_control #(
       end else if (zoom_en) begin
         rdo_start <= 1'b0;
       end
+
+      // The zoom gate always opens in the cycle after acceptance, so single-cycle copies of the
+      // start load the snapshot and, a cycle later, start the dividers from it. They keep the
+      // snapshot and divider loads off the start net that every zoom module uses.
+      snapshot_load_q <= (state_q == IDLE) && (state_next == STARTING);
+      divide_start_q <= snapshot_load_q;
 
       if (go && refuse) begin
         rdo_refused <= 1'b1;
@@ -202,13 +204,26 @@ module rdd_readout_control #(
   end
 
   // records are written only while the zoom region runs, so they are counted behind its gate
+  // record lanes fill from 0 up, so the highest valid lane selects a count added in advance
+  logic [B:1][11:0] columns_plus;
+
+  always_comb begin
+    for (int count = 1; count <= B; count++) begin
+      columns_plus[count] = rdo_columns + 12'(count);
+    end
+  end
+
   always_ff @(posedge clk_zoom or negedge rst_n) begin
     if (!rst_n) begin
       rdo_columns <= '0;
     end else if (rdo_start) begin
       rdo_columns <= '0;
-    end else begin
-      rdo_columns <= rdo_columns + 12'(written);
+    end else if (rec_ready) begin
+      for (int lane = 0; lane < B; lane++) begin
+        if (rec_valid[lane]) begin
+          rdo_columns <= columns_plus[lane+1];
+        end
+      end
     end
   end
 
@@ -224,7 +239,7 @@ module rdd_readout_control #(
       snap_level1 <= '0;
       snap_level2 <= '0;
       snap_raw_base <= '0;
-    end else if (rdo_start) begin
+    end else if (snapshot_load_q) begin
       snap_channel <= cmd_channel;
       snap_start <= cmd_start[39:0];
       snap_step <= cmd_step[39:0];
@@ -243,13 +258,13 @@ module rdd_readout_control #(
   logic        narrow_ready;
   logic        wide_ready;
 
-  assign width_narrow = {1'b0, cmd_step[39:16]};
+  assign width_narrow = {1'b0, snap_step[39:16]};
   assign width_wide = width_narrow + 25'd1;
 
   rdd_reciprocal u_recip_narrow (
     .clk(clk_zoom),
     .rst_n(rst_n),
-    .start(rdo_start),
+    .start(divide_start_q),
     .divisor(width_narrow),
     .reciprocal(recip_narrow),
     .reciprocal_small(recip_small_narrow),
@@ -259,14 +274,15 @@ module rdd_readout_control #(
   rdd_reciprocal u_recip_wide (
     .clk(clk_zoom),
     .rst_n(rst_n),
-    .start(rdo_start),
+    .start(divide_start_q),
     .divisor(width_wide),
     .reciprocal(recip_wide),
     .reciprocal_small(recip_small_wide),
     .ready(wide_ready)
   );
 
-  assign recip_ready = narrow_ready && wide_ready;
+  // the dividers still show the last readout's result in the cycle before they start
+  assign recip_ready = narrow_ready && wide_ready && !divide_start_q;
   assign rdo_active = zoom_active;
 
 endmodule
