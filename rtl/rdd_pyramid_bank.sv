@@ -256,15 +256,15 @@ module rdd_pyramid_bank (
   end
 
   // read response timing: request, macro read, capture
-  logic       request_valid_q;
-  logic [2:0] request_group_q;
-  logic [1:0] request_lane_q;
-  logic       access_valid_q;
-  logic [2:0] access_group_q;
-  logic [1:0] access_lane_q;
-  logic [2:0] response_group_q;
-  logic [1:0] response_lane_q;
+  logic            request_valid_q;
+  logic [2:0]      request_group_q;
+  logic [1:0]      request_lane_q;
+  logic            access_valid_q;
+  logic [2:0]      access_group_q;
+  logic [1:0]      access_lane_q;
+  logic [2:0][3:0] pick_q;
 
+  // one select flop per macro group and lane keeps each select at 32 loads
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       request_valid_q <= 1'b0;
@@ -274,8 +274,7 @@ module rdd_pyramid_bank (
       access_group_q <= '0;
       access_lane_q <= '0;
       pyr_rsp_valid <= 1'b0;
-      response_group_q <= '0;
-      response_lane_q <= '0;
+      pick_q <= '0;
     end else begin
       request_valid_q <= read_take;
       request_group_q <= read_group;
@@ -284,8 +283,9 @@ module rdd_pyramid_bank (
       access_group_q <= request_group_q;
       access_lane_q <= request_lane_q;
       pyr_rsp_valid <= access_valid_q;
-      response_group_q <= access_group_q;
-      response_lane_q <= access_lane_q;
+      for (int group = 0; group < 3; group++) begin
+        pick_q[group] <= access_group_q[group] ? (4'b0001 << access_lane_q) : 4'b0000;
+      end
     end
   end
 
@@ -294,14 +294,15 @@ module rdd_pyramid_bank (
   assign read_pending = access_valid_q;
 
   always_comb begin
-    minmax = coarse_minmax_q[16*response_lane_q +: 16];
-    pyr_rsp_mean = {4'b0000, coarse_mean_q[12*response_lane_q +: 12]};
-    if (response_group_q[LO]) begin
-      minmax = lo_minmax_q[16*response_lane_q +: 16];
-      pyr_rsp_mean = lo_mean_q[16*response_lane_q +: 16];
-    end else if (response_group_q[HI]) begin
-      minmax = hi_minmax_q[16*response_lane_q +: 16];
-      pyr_rsp_mean = hi_mean_q[16*response_lane_q +: 16];
+    minmax = '0;
+    pyr_rsp_mean = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      minmax = minmax | (lo_minmax_q[16*lane +: 16] & {16{pick_q[LO][lane]}})
+               | (hi_minmax_q[16*lane +: 16] & {16{pick_q[HI][lane]}})
+               | (coarse_minmax_q[16*lane +: 16] & {16{pick_q[COARSE][lane]}});
+      pyr_rsp_mean = pyr_rsp_mean | (lo_mean_q[16*lane +: 16] & {16{pick_q[LO][lane]}})
+                     | (hi_mean_q[16*lane +: 16] & {16{pick_q[HI][lane]}})
+                     | {4'b0000, coarse_mean_q[12*lane +: 12] & {12{pick_q[COARSE][lane]}}};
     end
   end
 
