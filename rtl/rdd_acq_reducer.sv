@@ -43,42 +43,68 @@ module rdd_acq_reducer (
 
   // acquisition control, ungated
   acq_state_t state_q;
+  acq_state_t state_next;
   logic [4:0] step_q;
+  logic [4:0] step_next;
   logic [3:0] drain_q;
-  logic       setup_start;
-  logic       divide_step;
-  logic       triple_step;
+  logic       running_q;
+  logic       setup_start_q;
+  logic       divide_step_q;
+  logic       triple_step_q;
+  logic [7:0] clear_q;
 
+  // Steps count without acq_en, which is high throughout SETUP because acq_on
+  // follows the state.
+  always_comb begin
+    state_next = state_q;
+    step_next = step_q;
+    case (state_q)
+      IDLE: begin
+        if (run_sync) begin
+          state_next = SETUP;
+          step_next = '0;
+        end
+      end
+      SETUP: begin
+        if (!run_sync) begin
+          state_next = IDLE;
+        end else if (step_q == 5'(SETUP_STEPS)) begin
+          state_next = RUN;
+        end else begin
+          step_next = step_q + 1'b1;
+        end
+      end
+      default: begin
+        if (!run_sync) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  // Setup steps are decoded from the next state, so that the wide loads of each
+  // step hang on a flop. After the first step the fine and roll halves of the
+  // channel states are cleared one a cycle.
   always_ff @(posedge clk_acq or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
       step_q <= '0;
       drain_q <= '0;
+      running_q <= 1'b0;
+      setup_start_q <= 1'b0;
+      divide_step_q <= 1'b0;
+      triple_step_q <= 1'b0;
+      clear_q <= '0;
       acq_on <= 1'b0;
       acq_ready <= 1'b0;
     end else begin
-      case (state_q)
-        IDLE: begin
-          if (run_sync) begin
-            state_q <= SETUP;
-            step_q <= '0;
-          end
-        end
-        SETUP: begin
-          if (!run_sync) begin
-            state_q <= IDLE;
-          end else if (step_q == 5'(SETUP_STEPS)) begin
-            state_q <= RUN;
-          end else if (acq_en) begin
-            step_q <= step_q + 1'b1;
-          end
-        end
-        default: begin
-          if (!run_sync) begin
-            state_q <= IDLE;
-          end
-        end
-      endcase
+      state_q <= state_next;
+      step_q <= step_next;
+      running_q <= state_next == RUN;
+      setup_start_q <= (state_next == SETUP) && (step_next == 5'd0);
+      divide_step_q <= (state_next == SETUP) && (step_next != 5'd0) && (step_next < 5'(SETUP_STEPS - 1));
+      triple_step_q <= (state_next == SETUP) && (step_next == 5'(SETUP_STEPS - 1));
+      clear_q <= {clear_q[6:0], setup_start_q};
 
       // the pipeline drains for a few cycles after the stop
       if (state_q == RUN) begin
@@ -92,13 +118,10 @@ module rdd_acq_reducer (
     end
   end
 
-  assign setup_start = (state_q == SETUP) && (step_q == 5'd0) && acq_en;
-  assign divide_step = (state_q == SETUP) && (step_q != 5'd0) && (step_q < 5'(SETUP_STEPS - 1));
-  assign triple_step = (state_q == SETUP) && (step_q == 5'(SETUP_STEPS - 1));
-
   // roll width and reciprocal
   logic [15:0] width_q;
   logic [15:0] roll_last_q;
+  logic [15:0] roll_before_last_q;
   logic [28:0] dividend_q;
   logic [15:0] remainder_q;
   logic [27:0] reciprocal_q;
@@ -114,21 +137,23 @@ module rdd_acq_reducer (
     if (!rst_n) begin
       width_q <= 16'd2;
       roll_last_q <= 16'd1;
+      roll_before_last_q <= 16'd0;
       dividend_q <= '0;
       remainder_q <= '0;
       reciprocal_q <= '0;
       triple_q <= '0;
-    end else if (setup_start) begin
+    end else if (setup_start_q) begin
       width_q <= roll_width;
       roll_last_q <= roll_width - 1'b1;
       dividend_q <= 29'h1000_0000 + 29'(roll_width) - 1'b1;
       remainder_q <= '0;
       reciprocal_q <= '0;
-    end else if (divide_step) begin
+    end else if (divide_step_q) begin
       dividend_q <= {dividend_q[27:0], 1'b0};
       remainder_q <= quotient_bit ? 16'(remainder_shift - {1'b0, width_q}) : remainder_shift[15:0];
       reciprocal_q <= {reciprocal_q[26:0], quotient_bit};
-    end else if (triple_step) begin
+    end else if (triple_step_q) begin
+      roll_before_last_q <= roll_last_q - 1'b1;
       triple_q <= 30'(reciprocal_q) + {1'b0, reciprocal_q, 1'b0};
     end
   end
@@ -192,7 +217,7 @@ module rdd_acq_reducer (
       tree_max_q <= '0;
       tree_sum_q <= '0;
     end else begin
-      tree_valid_q <= port_valid_q && (state_q == RUN);
+      tree_valid_q <= port_valid_q && running_q;
       tree_channel_q <= port_channel_q;
       tree_min_q <= group_min;
       tree_max_q <= group_max;
@@ -201,12 +226,14 @@ module rdd_acq_reducer (
   end
 
   // lane tree, four to one
-  logic        word_valid_q;
-  logic [1:0]  word_channel_q;
-  logic [7:0]  word_min_q;
-  logic [7:0]  word_max_q;
-  logic [11:0] word_sum_q;
-  logic [7:0]  min01;
+  logic            word_valid_q;
+  logic [1:0]      word_channel_q;
+  logic [7:0]      word_min_q;
+  logic [7:0]      word_max_q;
+  logic [11:0]     word_sum_q;
+  logic [5:0][2:0] digit_q;
+  logic [11:0]     word_sum;
+  logic [7:0]      min01;
   logic [7:0]  min23;
   logic [7:0]  max01;
   logic [7:0]  max23;
@@ -215,7 +242,9 @@ module rdd_acq_reducer (
   assign min23 = (tree_min_q[3] < tree_min_q[2]) ? tree_min_q[3] : tree_min_q[2];
   assign max01 = (tree_max_q[1] > tree_max_q[0]) ? tree_max_q[1] : tree_max_q[0];
   assign max23 = (tree_max_q[3] > tree_max_q[2]) ? tree_max_q[3] : tree_max_q[2];
+  assign word_sum = 12'(tree_sum_q[0]) + 12'(tree_sum_q[1]) + 12'(tree_sum_q[2]) + 12'(tree_sum_q[3]);
 
+  // the sum's base-4 digits, one-hot for the multiples 1, 2 and 3 Rr, as they drive whole words
   always_ff @(posedge clk_reduce or negedge rst_n) begin
     if (!rst_n) begin
       word_valid_q <= 1'b0;
@@ -223,43 +252,68 @@ module rdd_acq_reducer (
       word_min_q <= '0;
       word_max_q <= '0;
       word_sum_q <= '0;
+      digit_q <= '0;
     end else begin
-      word_valid_q <= tree_valid_q && !setup_start;
+      word_valid_q <= tree_valid_q && !setup_start_q;
       word_channel_q <= tree_channel_q;
       word_min_q <= (min23 < min01) ? min23 : min01;
       word_max_q <= (max23 > max01) ? max23 : max01;
-      word_sum_q <= 12'(tree_sum_q[0]) + 12'(tree_sum_q[1]) + 12'(tree_sum_q[2]) + 12'(tree_sum_q[3]);
+      word_sum_q <= word_sum;
+      for (int digit = 0; digit < 6; digit++) begin
+        digit_q[digit] <= {word_sum[2*digit +: 2] == 2'd3, word_sum[2*digit +: 2] == 2'd2, word_sum[2*digit +: 2] == 2'd1};
+      end
     end
   end
 
   // word sum times the roll reciprocal, two bits of the sum at a time with 3 Rr
-  // prepared during the start, in two halves
-  function automatic logic [29:0] multiple(input logic [1:0] digit, input logic [27:0] single,
+  // prepared during the start, left as a sum and a carry vector
+  function automatic logic [39:0] multiple(input logic [2:0] digit, input logic [27:0] single,
                                            input logic [29:0] triple);
-    case (digit)
-      2'd1: return 30'(single);
-      2'd2: return {1'b0, single, 1'b0};
-      2'd3: return triple;
-      default: return '0;
-    endcase
+    logic [29:0] value;
+    value = ({30{digit[0]}} & 30'(single)) | ({30{digit[1]}} & {1'b0, single, 1'b0}) | ({30{digit[2]}} & triple);
+    return 40'(value);
   endfunction
 
+  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
+    logic [39:0] sum;
+    logic [39:0] carry;
+    sum = a ^ b ^ c;
+    carry = {(a[38:0] & b[38:0]) | (a[38:0] & c[38:0]) | (b[38:0] & c[38:0]), 1'b0};
+    return {carry, sum};
+  endfunction
+
+  logic [5:0][39:0] multiples;
+  logic [39:0]      first_sum;
+  logic [39:0]      first_carry;
+  logic [39:0]      second_sum;
+  logic [39:0]      second_carry;
+  logic [39:0]      third_sum;
+  logic [39:0]      third_carry;
+  logic [39:0]      product_sum;
+  logic [39:0]      product_carry;
+
+  always_comb begin
+    for (int digit = 0; digit < 6; digit++) begin
+      multiples[digit] = multiple(digit_q[digit], reciprocal_q, triple_q) << (2 * digit);
+    end
+    {first_carry, first_sum} = compress(multiples[0], multiples[1], multiples[2]);
+    {second_carry, second_sum} = compress(multiples[3], multiples[4], multiples[5]);
+    {third_carry, third_sum} = compress(first_sum, first_carry, second_sum);
+    {product_carry, product_sum} = compress(third_sum, third_carry, second_carry);
+  end
+
+  // The channel of the word in the partial stage and of the word behind it are
+  // registered one-hot, because they select and enable whole channel states.
   logic        partial_valid_q;
   logic [1:0]  partial_channel_q;
   logic [7:0]  partial_min_q;
   logic [7:0]  partial_max_q;
   logic [11:0] partial_sum_q;
-  logic [33:0] partial_low_q;
-  logic [33:0] partial_high_q;
-  logic [33:0] low;
-  logic [33:0] high;
-
-  assign low = 34'(multiple(word_sum_q[1:0], reciprocal_q, triple_q))
-               + {2'b00, multiple(word_sum_q[3:2], reciprocal_q, triple_q), 2'b00}
-               + {multiple(word_sum_q[5:4], reciprocal_q, triple_q), 4'b0000};
-  assign high = 34'(multiple(word_sum_q[7:6], reciprocal_q, triple_q))
-                + {2'b00, multiple(word_sum_q[9:8], reciprocal_q, triple_q), 2'b00}
-                + {multiple(word_sum_q[11:10], reciprocal_q, triple_q), 4'b0000};
+  logic [39:0] product_sum_q;
+  logic [39:0] product_carry_q;
+  logic [3:0]  update_q;
+  logic [3:0]  select_q;
+  logic        forward_q;
 
   always_ff @(posedge clk_reduce or negedge rst_n) begin
     if (!rst_n) begin
@@ -268,113 +322,165 @@ module rdd_acq_reducer (
       partial_min_q <= '0;
       partial_max_q <= '0;
       partial_sum_q <= '0;
-      partial_low_q <= '0;
-      partial_high_q <= '0;
+      product_sum_q <= '0;
+      product_carry_q <= '0;
+      update_q <= '0;
+      select_q <= 4'b0001;
+      forward_q <= 1'b0;
     end else begin
-      partial_valid_q <= word_valid_q && !setup_start;
+      partial_valid_q <= word_valid_q && !setup_start_q;
       partial_channel_q <= word_channel_q;
       partial_min_q <= word_min_q;
       partial_max_q <= word_max_q;
       partial_sum_q <= word_sum_q;
-      partial_low_q <= low;
-      partial_high_q <= high;
-    end
-  end
-
-  logic        scaled_valid_q;
-  logic [1:0]  scaled_channel_q;
-  logic [7:0]  scaled_min_q;
-  logic [7:0]  scaled_max_q;
-  logic [11:0] scaled_sum_q;
-  logic [39:0] scaled_product_q;
-
-  always_ff @(posedge clk_reduce or negedge rst_n) begin
-    if (!rst_n) begin
-      scaled_valid_q <= 1'b0;
-      scaled_channel_q <= '0;
-      scaled_min_q <= '0;
-      scaled_max_q <= '0;
-      scaled_sum_q <= '0;
-      scaled_product_q <= '0;
-    end else begin
-      scaled_valid_q <= partial_valid_q && !setup_start;
-      scaled_channel_q <= partial_channel_q;
-      scaled_min_q <= partial_min_q;
-      scaled_max_q <= partial_max_q;
-      scaled_sum_q <= partial_sum_q;
-      scaled_product_q <= 40'(partial_low_q) + {partial_high_q, 6'd0};
+      product_sum_q <= product_sum;
+      product_carry_q <= product_carry;
+      update_q <= (word_valid_q && !setup_start_q) ? (4'b0001 << word_channel_q) : 4'b0000;
+      select_q <= 4'b0001 << tree_channel_q;
+      forward_q <= word_valid_q && !setup_start_q && (word_channel_q == tree_channel_q);
     end
   end
 
   // per-channel accumulation
+  // Sums are kept in pieces with the carries between them held back a word, so
+  // that no long carry chain sits in the accumulation loop. A held carry is two
+  // bits of weight one. The roll product is 40 bits in pieces of 14, 13 and 13,
+  // the fine sum 22 bits in pieces of 12 and 10. The flags say that the next
+  // word of the channel closes a fine entry or a roll column.
   typedef struct packed {
     logic [20:0] count;
+    logic        fine_last;
     logic [7:0]  fine_min;
     logic [7:0]  fine_max;
-    logic [21:0] fine_sum;
+    logic [9:0]  fine_high;
+    logic        fine_carry;
+    logic [11:0] fine_low;
+    logic        roll_last;
     logic [15:0] roll_count;
     logic [10:0] roll_column;
     logic [7:0]  roll_min;
     logic [7:0]  roll_max;
-    logic [39:0] roll_product;
+    logic [12:0] roll_high;
+    logic [1:0]  roll_high_carry;
+    logic [12:0] roll_middle;
+    logic [1:0]  roll_middle_carry;
+    logic [13:0] roll_low;
   } channel_state_t;
 
-  // count, fine min, max and sum, roll count, column, min, max and product
-  localparam channel_state_t CLEARED = {21'd0, 8'hff, 8'h00, 22'd0, 16'd0, 11'd0, 8'hff, 8'h00, 40'd0};
+  // count, fine flag, min, max and sum, roll flag, count, column, min, max and product
+  localparam channel_state_t CLEARED = {21'd0, 1'b0, 8'hff, 8'h00, 23'd0, 1'b0, 16'd0, 11'd0, 8'hff, 8'h00,
+                                        44'd0};
 
-  // the state of the word's channel is selected a cycle ahead, so that no channel
-  // multiplexer sits in the accumulation loop
+  function automatic channel_state_t restart(input channel_state_t state, input logic fine, input logic roll);
+    channel_state_t value;
+    value = state;
+    if (fine) begin
+      value.count = '0;
+      value.fine_last = '0;
+      value.fine_min = '1;
+      value.fine_max = '0;
+      value.fine_high = '0;
+      value.fine_carry = '0;
+      value.fine_low = '0;
+    end
+    if (roll) begin
+      value.roll_last = '0;
+      value.roll_count = '0;
+      value.roll_column = '0;
+      value.roll_min = '1;
+      value.roll_max = '0;
+      value.roll_high = '0;
+      value.roll_high_carry = '0;
+      value.roll_middle = '0;
+      value.roll_middle_carry = '0;
+      value.roll_low = '0;
+    end
+    return value;
+  endfunction
+
   channel_state_t [3:0] channel_q;
   channel_state_t       current_q;
+  channel_state_t       selected;
+  channel_state_t       merged;
   channel_state_t       updated;
 
-  logic [1:0]  channel;
   logic        fine_full;
-  logic        fine_last;
-  logic        roll_last;
-  logic [7:0]  fine_min;
-  logic [7:0]  fine_max;
-  logic [21:0] fine_sum;
-  logic [7:0]  roll_min;
-  logic [7:0]  roll_max;
-  logic [39:0] roll_product;
-
-  assign channel = scaled_channel_q;
-  assign fine_full = current_q.count[20];
-  assign fine_last = (current_q.count[9:0] == 10'h3ff) && !fine_full;
-  assign roll_last = current_q.roll_count == roll_last_q;
-  assign fine_min = (scaled_min_q < current_q.fine_min) ? scaled_min_q : current_q.fine_min;
-  assign fine_max = (scaled_max_q > current_q.fine_max) ? scaled_max_q : current_q.fine_max;
-  assign fine_sum = current_q.fine_sum + 22'(scaled_sum_q);
-  assign roll_min = (scaled_min_q < current_q.roll_min) ? scaled_min_q : current_q.roll_min;
-  assign roll_max = (scaled_max_q > current_q.roll_max) ? scaled_max_q : current_q.roll_max;
-  assign roll_product = current_q.roll_product + scaled_product_q;
+  logic [12:0] fine_low_sum;
+  logic [15:0] roll_low_sum;
+  logic [14:0] roll_middle_sum;
+  logic [12:0] roll_high_sum;
 
   always_comb begin
-    updated = current_q;
-    updated.count = fine_full ? current_q.count : current_q.count + 1'b1;
+    selected = '0;
+    for (int c = 0; c < 4; c++) begin
+      selected = selected | (channel_q[c] & {$bits(channel_state_t){select_q[c]}});
+    end
+  end
 
-    if (fine_last) begin
+  assign fine_full = current_q.count[20];
+  assign fine_low_sum = 13'(current_q.fine_low) + 13'(partial_sum_q);
+  assign roll_low_sum = 16'(current_q.roll_low) + 16'(product_sum_q[13:0]) + 16'(product_carry_q[13:0]);
+  assign roll_middle_sum = 15'(current_q.roll_middle) + 15'(product_sum_q[26:14]) + 15'(product_carry_q[26:14])
+                           + 15'(current_q.roll_middle_carry[0]) + 15'(current_q.roll_middle_carry[1]);
+  assign roll_high_sum = current_q.roll_high + product_sum_q[39:27] + product_carry_q[39:27]
+                         + 13'(current_q.roll_high_carry[0]) + 13'(current_q.roll_high_carry[1]);
+
+  // the channel state with the word added, before a closed entry or column restarts
+  always_comb begin
+    merged = current_q;
+    merged.fine_min = (partial_min_q < current_q.fine_min) ? partial_min_q : current_q.fine_min;
+    merged.fine_max = (partial_max_q > current_q.fine_max) ? partial_max_q : current_q.fine_max;
+    merged.fine_high = current_q.fine_high + 10'(current_q.fine_carry);
+    merged.fine_carry = fine_low_sum[12];
+    merged.fine_low = fine_low_sum[11:0];
+    merged.roll_min = (partial_min_q < current_q.roll_min) ? partial_min_q : current_q.roll_min;
+    merged.roll_max = (partial_max_q > current_q.roll_max) ? partial_max_q : current_q.roll_max;
+    merged.roll_high = roll_high_sum;
+    merged.roll_high_carry = {roll_middle_sum[14], |roll_middle_sum[14:13]};
+    merged.roll_middle = roll_middle_sum[12:0];
+    merged.roll_middle_carry = {roll_low_sum[15], |roll_low_sum[15:14]};
+    merged.roll_low = roll_low_sum[13:0];
+  end
+
+  always_comb begin
+    updated = merged;
+
+    if (!fine_full) begin
+      updated.count[9:0] = current_q.count[9:0] + 1'b1;
+    end
+    if (current_q.fine_last) begin
+      updated.count[20:10] = current_q.count[20:10] + 1'b1;
+    end
+    updated.fine_last = !fine_full && (current_q.count[9:0] == 10'h3fe);
+
+    if (current_q.fine_last) begin
       updated.fine_min = '1;
       updated.fine_max = '0;
-      updated.fine_sum = '0;
-    end else if (!fine_full) begin
-      updated.fine_min = fine_min;
-      updated.fine_max = fine_max;
-      updated.fine_sum = fine_sum;
+      updated.fine_high = '0;
+      updated.fine_carry = '0;
+      updated.fine_low = '0;
+    end else if (fine_full) begin
+      updated.fine_min = current_q.fine_min;
+      updated.fine_max = current_q.fine_max;
+      updated.fine_high = current_q.fine_high;
+      updated.fine_carry = current_q.fine_carry;
+      updated.fine_low = current_q.fine_low;
     end
 
-    if (roll_last) begin
+    if (current_q.roll_last) begin
+      updated.roll_last = 1'b0;
       updated.roll_count = '0;
       updated.roll_column = current_q.roll_column + 1'b1;
       updated.roll_min = '1;
       updated.roll_max = '0;
-      updated.roll_product = '0;
+      updated.roll_high = '0;
+      updated.roll_high_carry = '0;
+      updated.roll_middle = '0;
+      updated.roll_middle_carry = '0;
+      updated.roll_low = '0;
     end else begin
+      updated.roll_last = current_q.roll_count == roll_before_last_q;
       updated.roll_count = current_q.roll_count + 1'b1;
-      updated.roll_min = roll_min;
-      updated.roll_max = roll_max;
-      updated.roll_product = roll_product;
     end
   end
 
@@ -383,36 +489,97 @@ module rdd_acq_reducer (
       channel_q <= {4{CLEARED}};
       current_q <= CLEARED;
       word_count_gray <= '0;
-    end else if (setup_start) begin
-      channel_q <= {4{CLEARED}};
-      current_q <= CLEARED;
-      word_count_gray <= '0;
     end else begin
-      if (scaled_valid_q) begin
-        channel_q[channel] <= updated;
-        word_count_gray[channel] <= updated.count ^ (updated.count >> 1);
+      for (int c = 0; c < 4; c++) begin
+        if (clear_q[2*c] || clear_q[2*c+1]) begin
+          channel_q[c] <= restart(channel_q[c], clear_q[2*c], clear_q[2*c+1]);
+        end else if (update_q[c]) begin
+          channel_q[c] <= updated;
+        end
+
+        if (clear_q[2*c]) begin
+          word_count_gray[c] <= '0;
+        end else if (update_q[c]) begin
+          word_count_gray[c] <= updated.count ^ (updated.count >> 1);
+        end
       end
 
-      if (scaled_valid_q && (channel == partial_channel_q)) begin
+      if (forward_q) begin
         current_q <= updated;
       end else begin
-        current_q <= channel_q[partial_channel_q];
+        current_q <= selected;
       end
     end
   end
 
-  // entry register
-  logic       pyramid_valid_q;
-  logic       roll_valid_q;
-  logic [9:0] index_q;
-  logic [7:0] entry_min_q;
-  logic [7:0] entry_max_q;
+  // closing entry and column, then the entry register, where the held carries
+  // are added in
+  typedef struct packed {
+    logic [9:0]  index;
+    logic [7:0]  fine_min;
+    logic [7:0]  fine_max;
+    logic [9:0]  fine_high;
+    logic        fine_carry;
+    logic [5:0]  fine_low;
+    logic [10:0] roll_column;
+    logic [7:0]  roll_min;
+    logic [7:0]  roll_max;
+    logic [12:0] roll_high;
+    logic [1:0]  roll_high_carry;
+    logic [12:0] roll_middle;
+    logic [1:0]  roll_middle_carry;
+  } closing_t;
+
+  logic       closing_pyramid_q;
+  logic       closing_roll_q;
+  logic [1:0] closing_channel_q;
+  closing_t   closing_q;
+
+  always_ff @(posedge clk_reduce or negedge rst_n) begin
+    if (!rst_n) begin
+      closing_pyramid_q <= 1'b0;
+      closing_roll_q <= 1'b0;
+      closing_channel_q <= '0;
+      closing_q <= '0;
+    end else begin
+      closing_pyramid_q <= partial_valid_q && current_q.fine_last && !setup_start_q;
+      closing_roll_q <= partial_valid_q && current_q.roll_last && roll_sync && !setup_start_q;
+      closing_channel_q <= partial_channel_q;
+      closing_q.index <= current_q.count[19:10];
+      closing_q.fine_min <= merged.fine_min;
+      closing_q.fine_max <= merged.fine_max;
+      closing_q.fine_high <= merged.fine_high;
+      closing_q.fine_carry <= merged.fine_carry;
+      closing_q.fine_low <= merged.fine_low[11:6];
+      closing_q.roll_column <= current_q.roll_column;
+      closing_q.roll_min <= merged.roll_min;
+      closing_q.roll_max <= merged.roll_max;
+      closing_q.roll_high <= merged.roll_high;
+      closing_q.roll_high_carry <= merged.roll_high_carry;
+      closing_q.roll_middle <= merged.roll_middle;
+      closing_q.roll_middle_carry <= merged.roll_middle_carry;
+    end
+  end
+
+  logic        pyramid_valid_q;
+  logic        roll_valid_q;
+  logic [9:0]  index_q;
+  logic [7:0]  entry_min_q;
+  logic [7:0]  entry_max_q;
   logic [15:0] entry_mean_q;
-  logic [1:0] entry_channel_q;
+  logic [1:0]  entry_channel_q;
   logic [10:0] entry_column_q;
-  logic [7:0] column_mean_q;
-  logic [7:0] column_max_q;
-  logic [7:0] column_min_q;
+  logic [7:0]  column_mean_q;
+  logic [7:0]  column_max_q;
+  logic [7:0]  column_min_q;
+  logic        middle_overflow;
+  logic [12:0] roll_top;
+
+  // a held carry has its upper bit set only with the lower one
+  assign middle_overflow = (&closing_q.roll_middle[12:1])
+                           && (closing_q.roll_middle[0] ? closing_q.roll_middle_carry[0] : closing_q.roll_middle_carry[1]);
+  assign roll_top = closing_q.roll_high + 13'(closing_q.roll_high_carry[0]) + 13'(closing_q.roll_high_carry[1])
+                    + 13'(middle_overflow);
 
   always_ff @(posedge clk_reduce or negedge rst_n) begin
     if (!rst_n) begin
@@ -428,17 +595,17 @@ module rdd_acq_reducer (
       column_max_q <= '0;
       column_min_q <= '0;
     end else begin
-      pyramid_valid_q <= scaled_valid_q && fine_last && !setup_start;
-      roll_valid_q <= scaled_valid_q && roll_last && roll_sync && !setup_start;
-      index_q <= current_q.count[19:10];
-      entry_min_q <= fine_min;
-      entry_max_q <= fine_max;
-      entry_mean_q <= fine_sum[21:6];
-      entry_channel_q <= channel;
-      entry_column_q <= current_q.roll_column;
-      column_mean_q <= roll_product[39:32];
-      column_max_q <= roll_max;
-      column_min_q <= roll_min;
+      pyramid_valid_q <= closing_pyramid_q;
+      roll_valid_q <= closing_roll_q;
+      index_q <= closing_q.index;
+      entry_min_q <= closing_q.fine_min;
+      entry_max_q <= closing_q.fine_max;
+      entry_mean_q <= {closing_q.fine_high + 10'(closing_q.fine_carry), closing_q.fine_low};
+      entry_channel_q <= closing_channel_q;
+      entry_column_q <= closing_q.roll_column;
+      column_mean_q <= 8'(roll_top >> 5);
+      column_max_q <= closing_q.roll_max;
+      column_min_q <= closing_q.roll_min;
     end
   end
 
