@@ -212,32 +212,70 @@ module rdd_pyramid_writer (
   assign mismatch = in_valid_q && in_pyramid && !index_ok;
 
   // level accumulation
+  // The entry's channel selects its accumulators into held copies, and the
+  // entry merges with them a cycle later. Entries of one channel are at least
+  // 1,024 clk_acq cycles apart, so a held copy never misses a write.
+  logic [3:0]       merge_q;
+  logic             merge_l1_last_q;
+  logic             merge_l2_last_q;
+  logic [7:0]       held_l1_min_q;
+  logic [7:0]       held_l1_max_q;
+  logic [19:0]      held_l1_sum_q;
+  logic [7:0]       held_l2_min_q;
+  logic [7:0]       held_l2_max_q;
+  logic [23:0]      held_l2_sum_q;
   logic [3:0][7:0]  l1_min_q;
   logic [3:0][7:0]  l1_max_q;
   logic [3:0][19:0] l1_sum_q;
   logic [3:0][7:0]  l2_min_q;
   logic [3:0][7:0]  l2_max_q;
   logic [3:0][23:0] l2_sum_q;
+  logic [7:0]       merge_min;
+  logic [7:0]       merge_max;
+  logic [15:0]      merge_mean;
   logic [7:0]       l1_min;
   logic [7:0]       l1_max;
   logic [19:0]      l1_sum;
   logic [7:0]       l2_min;
   logic [7:0]       l2_max;
   logic [23:0]      l2_sum;
-  logic             l1_last;
-  logic             l2_last;
 
-  assign l1_min = (in_min < l1_min_q[in_channel]) ? in_min : l1_min_q[in_channel];
-  assign l1_max = (in_max > l1_max_q[in_channel]) ? in_max : l1_max_q[in_channel];
-  assign l1_sum = l1_sum_q[in_channel] + 20'(in_mean);
-  assign l2_min = (in_min < l2_min_q[in_channel]) ? in_min : l2_min_q[in_channel];
-  assign l2_max = (in_max > l2_max_q[in_channel]) ? in_max : l2_max_q[in_channel];
-  assign l2_sum = l2_sum_q[in_channel] + 24'(in_mean);
-  assign l1_last = in_index[3:0] == 4'hf;
-  assign l2_last = in_index[7:0] == 8'hff;
+  always_ff @(posedge clk_pyramid or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_q <= '0;
+      merge_l1_last_q <= 1'b0;
+      merge_l2_last_q <= 1'b0;
+      held_l1_min_q <= '0;
+      held_l1_max_q <= '0;
+      held_l1_sum_q <= '0;
+      held_l2_min_q <= '0;
+      held_l2_max_q <= '0;
+      held_l2_sum_q <= '0;
+    end else begin
+      merge_q <= (take && !clear) ? (4'b0001 << in_channel) : 4'b0000;
+      merge_l1_last_q <= in_index[3:0] == 4'hf;
+      merge_l2_last_q <= in_index[7:0] == 8'hff;
+      held_l1_min_q <= l1_min_q[in_channel];
+      held_l1_max_q <= l1_max_q[in_channel];
+      held_l1_sum_q <= l1_sum_q[in_channel];
+      held_l2_min_q <= l2_min_q[in_channel];
+      held_l2_max_q <= l2_max_q[in_channel];
+      held_l2_sum_q <= l2_sum_q[in_channel];
+    end
+  end
+
+  assign merge_min = wr_fine_minmax[7:0];
+  assign merge_max = wr_fine_minmax[15:8];
+  assign merge_mean = wr_fine_mean;
+  assign l1_min = (merge_min < held_l1_min_q) ? merge_min : held_l1_min_q;
+  assign l1_max = (merge_max > held_l1_max_q) ? merge_max : held_l1_max_q;
+  assign l1_sum = held_l1_sum_q + 20'(merge_mean);
+  assign l2_min = (merge_min < held_l2_min_q) ? merge_min : held_l2_min_q;
+  assign l2_max = (merge_max > held_l2_max_q) ? merge_max : held_l2_max_q;
+  assign l2_sum = held_l2_sum_q + 24'(merge_mean);
 
   // a completed block stays in its accumulator until the coarse macros take it, which
-  // is long before the next entry of its channel, at least 1,024 clk_acq cycles behind
+  // is long before the next entry of its channel
   logic [3:0] l1_pending_q;
   logic [3:0] l2_pending_q;
   logic [3:0][5:0] l1_index_q;
@@ -305,23 +343,22 @@ module rdd_pyramid_writer (
           l2_max_q[c] <= '0;
           l2_sum_q[c] <= '0;
         end
-      end
-
-      if (take) begin
-        fine_count_q[in_channel] <= expected + 1'b1;
-        l1_min_q[in_channel] <= l1_min;
-        l1_max_q[in_channel] <= l1_max;
-        l1_sum_q[in_channel] <= l1_sum;
-        l2_min_q[in_channel] <= l2_min;
-        l2_max_q[in_channel] <= l2_max;
-        l2_sum_q[in_channel] <= l2_sum;
-        if (l1_last) begin
-          l1_pending_q[in_channel] <= 1'b1;
-          l1_index_q[in_channel] <= in_index[9:4];
-        end
-        if (l2_last) begin
-          l2_pending_q[in_channel] <= 1'b1;
-          l2_index_q[in_channel] <= in_index[9:8];
+        if (merge_q[c]) begin
+          fine_count_q[c] <= fine_count_q[c] + 1'b1;
+          l1_min_q[c] <= l1_min;
+          l1_max_q[c] <= l1_max;
+          l1_sum_q[c] <= l1_sum;
+          l2_min_q[c] <= l2_min;
+          l2_max_q[c] <= l2_max;
+          l2_sum_q[c] <= l2_sum;
+          if (merge_l1_last_q) begin
+            l1_pending_q[c] <= 1'b1;
+            l1_index_q[c] <= {wr_fine_hi, wr_fine_addr[8:4]};
+          end
+          if (merge_l2_last_q) begin
+            l2_pending_q[c] <= 1'b1;
+            l2_index_q[c] <= {wr_fine_hi, wr_fine_addr[8]};
+          end
         end
       end
     end
