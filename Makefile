@@ -49,6 +49,51 @@ synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/5_place.odb $(FLOW)/reports/5_place_func.txt $(FLOW)/reports/5_place_shift.txt
 
+# clock trunks and tree
+CTS_TCL := flow/cts.tcl flow/trunk.tcl flow/trunk_plan.tcl flow/load.tcl
+
+$(RESULTS)/6_cts.odb: $(RESULTS)/5_2_stitch.odb $(CTS_TCL) $(SDC)
+	CTS_INPUT=$(RESULTS)/5_2_stitch.odb QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
+
+$(RESULTS)/6_1_tree.odb: $(RESULTS)/6_cts.odb ;
+
+# The tree checks read the clock tree database unless CLOCK_TREE_DB names a later one, and
+# the routed parasitics when CLOCK_TREE_SPEF names them.
+CLOCK_TREE_DB ?= $(RESULTS)/6_cts.odb
+CLOCK_TREE_SPEF ?=
+
+.PHONY: cts check-clock-tree check-clock-tree-fault check-gated-share check-gated-share-fault
+cts: $(RESULTS)/6_cts.odb
+
+check-clock-tree: $(CLOCK_TREE_DB) flow/trunk_plan.tcl
+	DATABASE=$(CLOCK_TREE_DB) SPEF=$(CLOCK_TREE_SPEF) $(OPENROAD) scripts/check_clock_tree.tcl
+
+# A plan that puts the ZOOM gate 0.3 ns later than built must fail on that gate alone.
+check-clock-tree-fault: $(CLOCK_TREE_DB) flow/trunk_plan.tcl
+	mkdir -p build/cts/fault
+	awk '/drives \{gate u_gate_zoom/ {$$NF = sprintf("%.2f", $$NF + 0.3)} {print}' \
+	  flow/trunk_plan.tcl > build/cts/fault/trunk_plan.tcl
+	! cmp -s flow/trunk_plan.tcl build/cts/fault/trunk_plan.tcl
+	if DATABASE=$(CLOCK_TREE_DB) SPEF=$(CLOCK_TREE_SPEF) PLAN=build/cts/fault/trunk_plan.tcl \
+	  $(OPENROAD) scripts/check_clock_tree.tcl > build/cts/fault/check.log 2>&1; then \
+	  echo "check-clock-tree passed a gate 0.3 ns off its plan"; exit 1; fi
+	grep -q '^clock tree: FAIL clk_core gate zoom arrival' build/cts/fault/check.log
+	test "$$(grep -c '^clock tree: FAIL' build/cts/fault/check.log)" -eq 1
+	echo "check-clock-tree failed on the moved gate alone, as it must"
+
+check-gated-share: $(CLOCK_TREE_DB)
+	DATABASE=$(CLOCK_TREE_DB) $(OPENROAD) scripts/check_gated_share.tcl
+
+# At a limit of 99% the share check must fail on both clocks.
+check-gated-share-fault: $(CLOCK_TREE_DB)
+	mkdir -p build/cts/fault
+	if DATABASE=$(CLOCK_TREE_DB) SHARE_LIMIT=99 $(OPENROAD) scripts/check_gated_share.tcl \
+	  > build/cts/fault/share.log 2>&1; then \
+	  echo "check-gated-share passed at a limit of 99%"; exit 1; fi
+	test "$$(grep -c '^gated share: FAIL' build/cts/fault/share.log)" -eq 2
+	echo "check-gated-share failed at a limit of 99%, as it must"
+
 # checks
 .PHONY: bench early check-floorplan check-floorplan-fault model ci
 

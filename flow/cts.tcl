@@ -1,0 +1,85 @@
+source flow/load.tcl
+read_db $::env(CTS_INPUT)
+
+# constraints
+# The stitched chains end on scan_out, which only the shift constraints time, so the flow
+# SDC is read here without the check for unconstrained endpoints.
+read_sdc constraints/tipton_rdd_flow.sdc
+source $platform/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# trunks and taps
+source flow/trunk.tcl
+detailed_placement
+foreach name $trunk_cells {
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# trees below the taps
+# Liberty limits every output to a fanout of 8, the clock tree's too, so leaves are clustered
+# by 8 at most. The trunk already carries each clock to its taps, so only the tap nets are
+# named here.
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 500 -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+write_db $results/6_1_tree.odb
+
+# tap arrivals
+foreach {clock taps} $trunk_plan {
+  foreach {tap spec} $taps {
+    set pin [get_pins -quiet -of_objects [get_nets ${clock}_tap_$tap] -filter "direction == input"]
+    set arrival [get_property [lindex $pin 0] arrival_max_rise]
+    puts [format "tap %s %s planned %.2f ns, %s %.3f ns" $clock $tap [dict get $spec arrival] \
+      [get_full_name [lindex $pin 0]] $arrival]
+  }
+}
+
+# constraints after the tree
+# The flow SDC is read again, so that port budgets count from the mean arrival at the
+# registers that the tree has given. With propagated clocks the timer warns that clk_cfg,
+# divided outside the block, has no path from clk_core, so that warning is silenced.
+suppress_message STA 1062
+set ::clock_tree_built 1
+read_sdc constraints/tipton_rdd_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair at both corners
+repair_design
+repair_timing -setup -repair_tns 0
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# The port budgets count from the register nearest the mean arrival, which the repairs can
+# change, so the SDC is read once more and hold is repaired again on the placed cells.
+read_sdc constraints/tipton_rdd_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# results
+report_design_area
+foreach clock {clk_core clk_cfg clk_acq clk_pix} {
+  foreach corner {slow fast} {
+    foreach {side word} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $side -corner $corner -path_group $clock -group_path_count 1]
+      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+      puts "cts: $clock $corner $word worst slack $slack"
+    }
+  }
+}
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $results/6_cts.odb
+save_image -resolution 2.0 $reports/6_cts.png

@@ -1,0 +1,75 @@
+# clock trunk plan
+# Positions are die coordinates in um, arrivals are at the slow corner in ns. Each route
+# starts at its clock port and runs through axis-aligned corners to the tap. Taps whose
+# routes share a beginning share its buffers. A tap drives one of: a regional gate, which
+# is placed beside it, the clock pins of the macros that match a pattern, or every sink
+# left on the clock port. The pad cells sit between the last trunk buffer and the tap.
+set trunk_buffer sg13g2_buf_16
+set trunk_stage 500.0
+
+# Planned arrivals follow from the route: 0.16 ns to the first buffer, 0.45 ns for each mm of
+# trunk, and the pad cells' own delays.
+set trunk_port_delay 0.16
+set trunk_delay_per_mm 0.45
+set pad_delay {
+  sg13g2_dlygate4sd1_1 0.31
+  sg13g2_dlygate4sd2_1 0.38
+  sg13g2_dlygate4sd3_1 0.65
+  sg13g2_buf_8 0.10
+}
+
+set trunk_plan {
+  clk_core {
+    output {
+      route {{2465 90} {1850 90} {1850 420} {2060 420}}
+      drives {gate u_gate_output buffered} pad {sg13g2_dlygate4sd2_1 sg13g2_buf_8} arrival 1.20
+    }
+    zoom {
+      route {{2465 90} {1850 90} {1850 690} {1780 690}}
+      drives {gate u_gate_zoom buffered} pad {} arrival 0.78
+    }
+    pyramid {
+      route {{2465 90} {1850 90} {1850 690} {1000 690}}
+      drives {gate u_gate_pyramid} pad {} arrival 1.13
+    }
+    bank {
+      route {{2465 90} {1850 90} {1850 690} {827 690} {827 890}}
+      drives {macros *u_pyramid_bank*} pad {sg13g2_dlygate4sd2_1 sg13g2_buf_8} arrival 1.78
+    }
+    reorder {
+      route {{2465 90} {1850 90} {1850 276} {2263 276}}
+      drives {macros *u_reorder_buffer*} pad {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1} arrival 2.05
+    }
+    control {
+      route {{2465 90} {1850 90} {1850 420} {1760 420}}
+      drives {flops} pad {sg13g2_dlygate4sd2_1 sg13g2_buf_8 sg13g2_buf_8} arrival 1.25
+    }
+  }
+  clk_acq {
+    acq {
+      route {{226 90} {945 90} {945 264}}
+      drives {gate u_gate_acq} pad {} arrival 0.60
+    }
+    control {
+      route {{226 90} {226 420}}
+      drives {flops} pad {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1} arrival 1.65
+    }
+  }
+  clk_pix {
+    output {
+      route {{2636 90} {2160 90} {2160 215}}
+      drives {flops} pad {} arrival 0.47
+    }
+  }
+  clk_cfg {
+    registers {
+      route {{90 701} {374 701} {374 571}}
+      drives {flops} pad {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} arrival 2.00
+    }
+  }
+}
+
+# targets at the slow corner
+set tree_insertion_limit 2.7
+set tree_skew_limit 0.6
+set tap_tolerance 0.15
