@@ -94,6 +94,64 @@ check-gated-share-fault: $(CLOCK_TREE_DB)
 	test "$$(grep -c '^gated share: FAIL' build/cts/fault/share.log)" -eq 2
 	echo "check-gated-share failed at a limit of 99%, as it must"
 
+# routing, fill and hand-off
+$(RESULTS)/7_1_global.odb: $(RESULTS)/6_cts.odb flow/global_route.tcl flow/load.tcl $(SDC)
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/7_1_global.log
+
+$(RESULTS)/7_route.odb: $(RESULTS)/7_1_global.odb flow/route.tcl
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+
+$(RESULTS)/final.odb: $(RESULTS)/7_route.odb flow/finish.tcl flow/load.tcl $(SDC)
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/8_finish.log
+
+$(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final_slow.spef $(RESULTS)/final_fast.spef: \
+  $(RESULTS)/final.odb ;
+
+# The technology file finds its LEFs relative to the DEF's folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+  RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+
+$(FLOW)/objects/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(RESULTS) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+# The macros' layouts hold empty bit-cell placeholders, which the merge may leave empty. A
+# missing LEF costs the layout its vias with only a warning, so any other warning stops here.
+$(RESULTS)/final.gds: $(RESULTS)/final.def $(FLOW)/objects/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=tipton_rdd -rd in_def=$(RESULTS)/final.def \
+	  -rd in_files="$(LAYOUT_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(FLOW)/objects/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/8_gds.log
+	if grep -i 'warn' $(LOGS)/8_gds.log | grep -v -e 'Matches GDS_ALLOW_EMPTY' -e "purpose 'BLOCKAGE'"; then \
+	  echo "gds: the merge warned"; exit 1; fi
+
+doc/layout.png: $(RESULTS)/final.odb
+	cp $(FLOW)/reports/8_final.png $@
+
+# Each timing model is written in a session of its own.
+VIEWS := $(FLOW)/views
+$(VIEWS)/tipton_rdd_%.lib: $(RESULTS)/final.odb $(RESULTS)/final_%.spef flow/views.tcl $(SDC)
+	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/9_views_$*.log
+
+$(VIEWS)/tipton_rdd.lef: $(VIEWS)/tipton_rdd_slow.lib ;
+
+.PHONY: global_route route finish gds views signoff
+global_route: $(RESULTS)/7_1_global.odb
+route: $(RESULTS)/7_route.odb
+finish: $(RESULTS)/final.odb
+gds: $(RESULTS)/final.gds
+views: $(VIEWS)/tipton_rdd_slow.lib $(VIEWS)/tipton_rdd_fast.lib $(VIEWS)/tipton_rdd.lef \
+  $(RESULTS)/final.gds $(RESULTS)/final.v
+
+signoff: $(RESULTS)/final.gds $(RESULTS)/final.odb views
+	signoff run signoff/tipton_rdd.toml -j 6 --out build/signoff/full
+
 # checks
 .PHONY: bench early check-floorplan check-floorplan-fault model ci
 

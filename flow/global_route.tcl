@@ -1,0 +1,62 @@
+source flow/load.tcl
+read_db $results/6_cts.odb
+source $platform/setRC.tcl
+
+# constraints
+# Once the clocks propagate, the timer warns that no path joins the clk_core and clk_cfg
+# ports. The divider sits outside the block, so the warning is silenced, and the constraint
+# check still stops on any other warning.
+suppress_message STA 1062
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# global route
+# Metal2 keeps most of its tracks for pin access, which also keeps the detailed router off
+# the crowded layer. Metal1 carries only the rails.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+pin_access
+if {[catch {global_route -congestion_report_file $reports/7_congestion.rpt -verbose} message]} {
+  write_db $results/7_1_global_failed.odb
+  error "route: global routing overflows, markers in $reports/7_congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair with routed wire lengths
+# The tree stage repaired with placement estimates. Long nets read slower once routed, so
+# setup and hold are repaired again here, and the changed nets are routed incrementally.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 0
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_timing.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# antennas
+# The ratio margin leaves room for the detours that the detailed router adds.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $reports/7_antennas_global.rpt
+
+# fill
+# Fill goes in before detailed routing, so that the router sees its rails. Decap cells are
+# left out because they break the Metal1 spacing rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $results/7_1_global.odb
