@@ -108,11 +108,6 @@ names = ["cfg_bresp", "cfg_rresp"]
 reason = "every response is OKAY"
 
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the RTL ties the scan outputs low until the flow stitches the chains"
-
-[[allow]]
 what = "unread_input"
 names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
 reason = "registers are word aligned, so the byte offset is ignored"
