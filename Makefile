@@ -49,6 +49,35 @@ synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/5_place.odb $(FLOW)/reports/5_place_func.txt $(FLOW)/reports/5_place_shift.txt
 
+# scan stitching
+$(RESULTS)/5_2_stitch.odb: $(RESULTS)/5_place.odb flow/stitch.tcl flow/load.tcl $(SDC)
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/5_2_stitch.log
+
+$(RESULTS)/5_2_stitch.v $(RESULTS)/5_2_stitch_chains.txt: $(RESULTS)/5_2_stitch.odb ;
+
+# The shift check reads the stitched netlist unless SCAN_NETLIST names a later one.
+SCAN_NETLIST ?= $(RESULTS)/5_2_stitch.v
+
+.PHONY: stitch check-scan-shift check-scan-shift-fault
+stitch: $(RESULTS)/5_2_stitch.odb
+
+check-scan-shift: $(SCAN_NETLIST) $(RESULTS)/5_2_stitch_chains.txt
+	SCAN_NETLIST=$(SCAN_NETLIST) scripts/check_scan_shift.sh
+
+# With the scan input of one flop in the middle of chain 2 tied low in a copy of the
+# netlist, the shift check must fail on chain 2 and pass the other seven.
+check-scan-shift-fault: $(SCAN_NETLIST) $(RESULTS)/5_2_stitch_chains.txt
+	mkdir -p build/scan/fault
+	flop=$$(awk '$$1 == 2 && $$2 >= 700 && $$3 ~ /^_[0-9]+_$$/ {print $$3; exit}' $(RESULTS)/5_2_stitch_chains.txt); \
+	  echo "tying the scan input of $$flop low"; \
+	  sed "/ $$flop (/,/;$$/ s/\.SCD([^)]*)/.SCD(1'b0)/" $(SCAN_NETLIST) > build/scan/fault/netlist.v
+	! cmp -s $(SCAN_NETLIST) build/scan/fault/netlist.v
+	if SCAN_NETLIST=build/scan/fault/netlist.v SCAN_OUT=build/scan/fault scripts/check_scan_shift.sh; then \
+	  echo "check-scan-shift passed a broken chain"; exit 1; fi
+	grep -q '^scan: chain 2 length [0-9]*: [0-9]* of [0-9]* bits wrong' build/scan/fault/sim.log
+	test "$$(grep -c '^scan: chain [0-9] length [0-9]*: pattern of' build/scan/fault/sim.log)" -eq 7
+	echo "check-scan-shift failed on chain 2 alone, as it must"
+
 # clock trunks and tree
 CTS_TCL := flow/cts.tcl flow/trunk.tcl flow/trunk_plan.tcl flow/load.tcl
 

@@ -999,26 +999,62 @@ peaks at the SRAMs. The chip's own drop to the block's pins adds to the block's.
 Test
 ----
 
-Scan flops are ``sg13g2_sdfrbpq_1``. Chains stay within one clock domain.
+Every flop is a ``sg13g2_sdfrbpq_1`` scan flop. The RTL declares the scan
+ports and ties ``scan_out`` low, and the flow stitches eight chains after
+placement (``flow/stitch.tcl``). A chain holds the flops of one clock domain
+only, so no lockup latch is needed. The clk_core flops, gated and ungated
+together, are split into chains 0 to 3 and the clk_acq flops into chains 4
+and 5, with lengths that differ by one flop at most.
 
-========  ==========
-Chain     Domain
-========  ==========
-0 to 3    clk_core
-4, 5      clk_acq
-6         clk_cfg
-7         clk_pix
-========  ==========
+=====  ========  =====  ===========  ===========
+Chain  Clock     Flops  Length (mm)  Shift check
+=====  ========  =====  ===========  ===========
+0      clk_core  1,465  34.8         pass
+1      clk_core  1,464  30.5         pass
+2      clk_core  1,465  28.3         pass
+3      clk_core  1,464  36.4         pass
+4      clk_acq   1,113  23.5         pass
+5      clk_acq   1,112  21.6         pass
+6      clk_cfg   267    5.7          pass
+7      clk_pix   62     6.7          pass
+=====  ========  =====  ===========  ===========
 
-The scan ports are declared in the RTL with outputs tied low, and the chains
-are stitched in the flow by placement. In shift mode every clock port carries
-40 ns, ``scan_en`` and ``test_mode`` are held at 1, every regional gate is open
-through SCE, and the tester holds every reset port high. In test mode every
-``rdd_reset_sync`` passes its reset port straight through, so a FIFO side takes
-the AND of two reset ports, and shifting through the synchronizers' flops can't
-reset a chain. No chain ends on
-a synchronizer's first stage. Scan in and out are timed at 8 ns of the 40 ns
-period.
+The figures are those of the current placement, 8,412 scan flops in all. The
+length is the Manhattan distance from ``scan_in`` to ``scan_out`` through every
+flop of the chain.
+
+The stitch stage finds the scan flops by their master, and the domain of each
+by tracing its clock pin back through buffers and regional gates to a clock
+port. Each domain is cut from south to north into bands of equal flop count,
+one band a chain, in the order of the chains' ports. A chain runs through its
+band in an even number of east-west strips, so it starts and ends at the west
+edge next to its ports, and reversing short stretches of up to 40 flops where
+that shortens the chain removes most jumps between strips. The first stage of
+every synchronizer (``meta_q`` in ``rdd_sync`` and ``rdd_reset_sync``, 117
+flops) may sit anywhere in a chain but last, because a first stage can be
+metastable in functional mode and must not drive a port. The tie cells on
+``scan_out`` are removed. Every scan port gets its own buffer, and the scan
+enable reaches the SCE pins through a buffer tree that the stage builds by
+repair.
+
+In shift mode every clock port carries 40 ns, ``scan_en`` and ``test_mode``
+are held at 1, every regional gate is open through SCE, and the tester holds
+every reset port high. In test mode every ``rdd_reset_sync`` passes its reset
+port straight through, so a FIFO side takes the AND of two reset ports, and
+shifting through the synchronizers' flops can't reset a chain. Scan in and out
+are timed at 8 ns of the 40 ns period.
+
+``make check-scan-shift`` simulates the stitched netlist in Verilator, with the
+cells taken from the kit's Liberty, the clock gate from its own model and the
+SRAMs as black boxes. Each chain is shifted a 52-bit pattern: a 12-bit marker
+(1110, the chain number in three bits, 10000) and then 0011 ten times. The
+marker cannot occur in the 0011 background, so the cycle at which it leaves a
+chain measures the chain's length. The check passes when every chain returns
+the whole pattern after exactly its length in cycles, and the chain lengths
+add up to the number of scan flops in the netlist. ``SCAN_NETLIST`` points it
+at a later netlist. ``make check-scan-shift-fault`` ties the scan input of one
+flop in the middle of chain 2 low in a copy of the netlist, and the check must
+then fail on chain 2 alone. A run takes about 75 s, most of it compilation.
 
 Size
 ----
