@@ -815,51 +815,89 @@ clk_core flops and of the clk_acq flops must be behind a gate.
 Trunk plan
 ~~~~~~~~~~
 
-Each clock has one trunk of placed buffers from its port to fixed taps. The
-clock tree is built only below the taps. clk_core enters on the south edge
-between the read request and read data pins, runs north to an east-west spine
-below the pyramid bank, and taps PYRAMID (west), ZOOM (centre), OUTPUT (east),
-the pyramid bank through the 40 um corridor, the reorder buffer and the ungated
-control. clk_acq taps ACQ in the south-west. clk_pix serves the output FIFO read
-side in the south-east. clk_cfg serves the registers at the west edge with its
-insertion delay matched to clk_core's at the crossing flops.
+Each clock has one trunk of placed ``sg13g2_buf_16`` buffers from its port to
+fixed taps, and the clock tree is built only below the taps. The trunk plan is
+kept in ``flow/trunk_plan.tcl``, which the clock tree stage builds from and the
+tree check reads. A trunk runs from its port through the listed corners, with a
+buffer just inside the core at the port and one every 500 um along the route.
+Taps whose routes start alike share those buffers. Each regional gate is placed
+at its tap. A buffer beside the ZOOM and OUTPUT gates takes their x1 output to
+the root of the region's tree. Delay cells ahead of a tap hold back the taps
+whose trees are shallow, so that every sink of a clock arrives in one window.
 
-=====================================  =================  ============
-Sink                                   Planned arrival    Tolerance
-=====================================  =================  ============
-ACQ gate clock pin                     0.70 ns            0.15 ns
-PYRAMID gate clock pin                 0.70 ns            0.15 ns
-ZOOM gate clock pin                    0.70 ns            0.15 ns
-OUTPUT gate clock pin                  0.70 ns            0.15 ns
-SRAM clock pins (eight)                1.70 ns
-flops at the SRAM pins                 2.10 ns
-other clk_core and clk_acq flops       2.00 to 2.25 ns
-clk_cfg flops                          2.00 to 2.25 ns
-=====================================  =================  ============
+clk_core enters at the east end of the read data pins at (2465, 0) um. Its trunk
+runs west along the south edge to x = 1850 um, west of the reorder buffer, and
+north to an east-west spine at y = 690 um below the pyramid bank. It taps the
+reorder buffer in the channel between its macros, the OUTPUT gate and the
+ungated control flops north of the reorder buffer, the ZOOM gate at the east end
+of the spine, the PYRAMID gate at x = 1000 um, and the pyramid bank through the
+40 um corridor. clk_acq taps ACQ in the south-west, and its ungated flops near
+the west edge. clk_pix serves the output FIFO read side from one tap in the
+south-east. clk_cfg serves the registers at the west edge, delayed by three
+delay cells to meet clk_core at the crossing flops.
 
-Arrivals are at the slow corner. The measured arrival of each gate must lie
-within 0.15 ns of its plan. The budgets are 2.7 ns of insertion delay and 0.6 ns
-of skew within each domain and between clk_core and clk_cfg at the crossing
-flops, where skew covers every sink, SRAM clock pins included. The SRAM clocks
-lead the flops at their pins by 0.4 ns, which helps the read and the SRAM input
-hold. They are planned at 1.70 ns rather than earlier so that the spread over all
-sinks is 2.25 - 1.70 = 0.55 ns, inside the 0.6 ns budget.
+A planned arrival is 0.16 ns to the first buffer, 0.45 ns for each mm of trunk
+and the delay of each pad cell (``sg13g2_dlygate4sd1_1`` 0.31 ns,
+``sg13g2_dlygate4sd2_1`` 0.38 ns, ``sg13g2_dlygate4sd3_1`` 0.65 ns,
+``sg13g2_buf_8`` 0.10 ns). These figures were fitted to the first trees at the
+slow corner with placement parasitics.
+
+========  =========  =============  =======  ============================  =======  ========
+Clock     Tap        Position (um)  Trunk    Pad cells                     Planned  Measured
+========  =========  =============  =======  ============================  =======  ========
+clk_core  OUTPUT     (2060, 420)    1245 um  dlygate4sd2, buf_8            1.20 ns  1.13 ns
+clk_core  ZOOM       (1780, 690)    1375 um  none                          0.78 ns  0.78 ns
+clk_core  PYRAMID    (1000, 690)    2155 um  none                          1.13 ns  1.16 ns
+clk_core  bank       (827, 890)     2528 um  dlygate4sd2, buf_8            1.78 ns
+clk_core  reorder    (2263, 276)    1304 um  two dlygate4sd3               2.05 ns
+clk_core  control    (1760, 420)    1125 um  dlygate4sd2, two buf_8        1.25 ns
+clk_acq   ACQ        (945, 264)     983 um   none                          0.60 ns  0.56 ns
+clk_acq   control    (226, 420)     420 um   two dlygate4sd3               1.65 ns
+clk_pix   output     (2160, 215)    691 um   none                          0.47 ns
+clk_cfg   registers  (374, 571)     504 um   two dlygate4sd3, dlygate4sd1  2.00 ns
+========  =========  =============  =======  ============================  =======  ========
+
+The measured column gives each gate's clock pin after the tree. The measured
+arrival of each gate must lie within 0.15 ns of its plan. The budgets are 2.7 ns
+of insertion delay and 0.6 ns of skew within each domain and between clk_core
+and clk_cfg at the crossing flops. Skew covers every sink, SRAM clock pins
+included. A sink's arrival is the mean of its early and late arrival at the slow
+corner with 5% OCV, and insertion delay is the latest such arrival of a clock.
+``make check-clock-tree`` measures them all.
+
+===================================  ===============  =========  =======
+Sinks                                Arrivals         Insertion  Skew
+===================================  ===============  =========  =======
+clk_core, 5,858 flops and 8 SRAMs    2.04 to 2.59 ns  2.59 ns    0.54 ns
+clk_acq, 2,133 flops                 1.75 to 2.11 ns  2.11 ns    0.36 ns
+clk_pix, 62 flops                    1.24 to 1.51 ns  1.51 ns    0.28 ns
+clk_cfg, 267 flops                   2.32 to 2.48 ns  2.48 ns    0.16 ns
+clk_core and clk_cfg crossing flops  2.09 to 2.48 ns             0.40 ns
+===================================  ===============  =========  =======
+
+The deepest sinks are the write and capture flops of the lower pyramid macros,
+which the PYRAMID tree reaches through the corridor. Their late arrival is
+2.72 ns. The SRAM clock pins arrive at 2.15 to 2.23 ns. They lead the write and
+capture flops at their pins by 0.3 to 0.55 ns on the lower macros and by 0.1 to
+0.4 ns on the upper and coarse macros, which leaves the rest of the SRAM input
+hold to hold repair.
 
 ========================================  ===========  =====================================
 Margin                                    Value        Derivation
 ========================================  ===========  =====================================
-insertion delay                           0.45 ns      2.7 - 2.25
-skew, all sinks                           0.05 ns      0.6 - (2.25 - 1.70)
-gate enable path, logic and wire          5.9 ns       8.51 - 0.26 - (2.25 x 1.05 -
-                                                       0.70 x 0.95) - 0.48 clock to Q -
+insertion delay                           0.11 ns      2.7 - 2.59
+skew, all clk_core sinks                  0.06 ns      0.6 - 0.54
+ZOOM enable path, logic and wire          5.8 ns       8.51 - 0.26 - (2.45 x 1.05 -
+                                                       0.78 x 0.95) - 0.48 clock to Q -
                                                        0.15 gate setup
-512x64 read into capture flops            1.3 ns       8.51 + (2.10 x 0.95 - 1.70 x 1.05)
+512x64 read into capture flops            0.9 ns       8.51 + (2.26 x 0.95 - 2.15 x 1.05)
                                                        - 0.26 - 0.3 setup - 6.56 x 1.05
 ========================================  ===========  =====================================
 
 The gate enables lose about 1.7 ns against an ordinary flop-to-flop path because
 the gates sit early on the trunk. The SRAM read figure uses the kit's slow
-Liberty (6.42 to 6.56 ns), and wire on the read path comes out of its margin.
+Liberty (6.42 to 6.56 ns) and the earliest capture flop, and wire on the read
+path comes out of its margin.
 
 Floorplan
 ---------
