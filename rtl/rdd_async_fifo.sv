@@ -1,7 +1,8 @@
 module rdd_async_fifo #(
   parameter int DEPTH = 8,
   parameter int WIDTH = 8,
-  parameter int WRITES = 1
+  parameter int WRITES = 1,
+  parameter bit DROP_WHEN_FULL = 1'b1
 ) (
   input  logic                           wr_clk,
   input  logic                           wr_store_clk,
@@ -65,11 +66,12 @@ module rdd_async_fifo #(
   assign wr_free = PTR_BITS'(DEPTH) - (wr_ptr_q - rd_ptr_seen);
   assign wr_pending = pub_ptr_q != wr_ptr_q;
 
-  // lanes beyond the free space are dropped
+  // Lanes beyond the free space are dropped, unless the writer never offers more
+  // than wr_free, which keeps the free count off the storage enables.
   always_comb begin
     write_count = '0;
     for (int lane = 0; lane < WRITES; lane++) begin
-      write_lane[lane] = wr_valid[lane] && (PTR_BITS'(lane) < wr_free);
+      write_lane[lane] = wr_valid[lane] && (!DROP_WHEN_FULL || (PTR_BITS'(lane) < wr_free));
       write_count = write_count + PTR_BITS'(write_lane[lane]);
     end
   end
@@ -79,13 +81,28 @@ module rdd_async_fifo #(
   // the pointer seen by the read side steps by one a cycle, so it stays a Gray sequence
   assign pub_ptr_next = (pub_ptr_q != wr_ptr_next) ? pub_ptr_q + 1'b1 : pub_ptr_q;
 
+  // the write position is also held one-hot, for the storage enables
+  logic [DEPTH-1:0] slot_q;
+  logic [DEPTH-1:0] slot_next;
+
+  always_comb begin
+    slot_next = slot_q;
+    for (int count = 1; count <= WRITES; count++) begin
+      if (write_count == PTR_BITS'(count)) begin
+        slot_next = (slot_q << count) | (slot_q >> (DEPTH - count));
+      end
+    end
+  end
+
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_ptr_q <= '0;
+      slot_q <= DEPTH'(1);
       pub_ptr_q <= '0;
       pub_gray_q <= '0;
     end else begin
       wr_ptr_q <= wr_ptr_next;
+      slot_q <= slot_next;
       pub_ptr_q <= pub_ptr_next;
       pub_gray_q <= to_gray(pub_ptr_next);
     end
@@ -97,13 +114,9 @@ module rdd_async_fifo #(
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic [ADDR_BITS-1:0] offset;
-      offset = ADDR_BITS'(i) - wr_ptr_q[ADDR_BITS-1:0];
       entry_write[i] = 1'b0;
       for (int lane = 0; lane < WRITES; lane++) begin
-        if (offset == ADDR_BITS'(lane)) begin
-          entry_write[i] = write_lane[lane];
-        end
+        entry_write[i] = entry_write[i] || (slot_q[(i + DEPTH - lane) % DEPTH] && write_lane[lane]);
       end
     end
   end
@@ -125,13 +138,9 @@ module rdd_async_fifo #(
     end else begin : g_direct
       always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
-          logic [ADDR_BITS-1:0] offset;
-          offset = ADDR_BITS'(i) - wr_ptr_q[ADDR_BITS-1:0];
-          entry_data[i] = wr_data[0];
+          entry_data[i] = '0;
           for (int lane = 0; lane < WRITES; lane++) begin
-            if (offset == ADDR_BITS'(lane)) begin
-              entry_data[i] = wr_data[lane];
-            end
+            entry_data[i] = entry_data[i] | (wr_data[lane] & {WIDTH{slot_q[(i + DEPTH - lane) % DEPTH]}});
           end
         end
       end

@@ -72,7 +72,8 @@ module rdd_output #(
   rdd_async_fifo #(
     .DEPTH(16),
     .WIDTH(37),
-    .WRITES(B)
+    .WRITES(B),
+    .DROP_WHEN_FULL(1'b0)
   ) u_fifo (
     .wr_clk(clk_core),
     .wr_store_clk(clk_output),
