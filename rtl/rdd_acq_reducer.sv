@@ -526,14 +526,18 @@ module rdd_acq_reducer (
     logic [7:0]  roll_max;
     logic [12:0] roll_high;
     logic [1:0]  roll_high_carry;
-    logic [12:0] roll_middle;
-    logic [1:0]  roll_middle_carry;
+    logic        roll_middle_overflow;
   } closing_t;
 
   logic       closing_pyramid_q;
   logic       closing_roll_q;
   logic [1:0] closing_channel_q;
   closing_t   closing_q;
+  logic       middle_overflow;
+
+  // a held carry has its upper bit set only with the lower one
+  assign middle_overflow = (&merged.roll_middle[12:1])
+                           && (merged.roll_middle[0] ? merged.roll_middle_carry[0] : merged.roll_middle_carry[1]);
 
   always_ff @(posedge clk_reduce or negedge rst_n) begin
     if (!rst_n) begin
@@ -556,8 +560,7 @@ module rdd_acq_reducer (
       closing_q.roll_max <= merged.roll_max;
       closing_q.roll_high <= merged.roll_high;
       closing_q.roll_high_carry <= merged.roll_high_carry;
-      closing_q.roll_middle <= merged.roll_middle;
-      closing_q.roll_middle_carry <= merged.roll_middle_carry;
+      closing_q.roll_middle_overflow <= middle_overflow;
     end
   end
 
@@ -572,14 +575,10 @@ module rdd_acq_reducer (
   logic [7:0]  column_mean_q;
   logic [7:0]  column_max_q;
   logic [7:0]  column_min_q;
-  logic        middle_overflow;
   logic [12:0] roll_top;
 
-  // a held carry has its upper bit set only with the lower one
-  assign middle_overflow = (&closing_q.roll_middle[12:1])
-                           && (closing_q.roll_middle[0] ? closing_q.roll_middle_carry[0] : closing_q.roll_middle_carry[1]);
   assign roll_top = closing_q.roll_high + 13'(closing_q.roll_high_carry[0]) + 13'(closing_q.roll_high_carry[1])
-                    + 13'(middle_overflow);
+                    + 13'(closing_q.roll_middle_overflow);
 
   always_ff @(posedge clk_reduce or negedge rst_n) begin
     if (!rst_n) begin
