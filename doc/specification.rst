@@ -845,14 +845,14 @@ slow corner with placement parasitics.
 ========  =========  =============  =======  ============================  =======  ========
 Clock     Tap        Position (um)  Trunk    Pad cells                     Planned  Measured
 ========  =========  =============  =======  ============================  =======  ========
-clk_core  OUTPUT     (2060, 420)    1245 um  dlygate4sd2, buf_8            1.20 ns  1.13 ns
-clk_core  ZOOM       (1780, 690)    1375 um  none                          0.78 ns  0.78 ns
-clk_core  PYRAMID    (1000, 690)    2155 um  none                          1.13 ns  1.16 ns
-clk_core  bank       (827, 890)     2528 um  dlygate4sd2, buf_8            1.78 ns
+clk_core  OUTPUT     (2060, 420)    1245 um  dlygate4sd2, two buf_8        1.30 ns  1.22 ns
+clk_core  ZOOM       (1780, 690)    1375 um  buf_8                         0.88 ns  0.87 ns
+clk_core  PYRAMID    (1000, 690)    2155 um  none                          1.13 ns  1.14 ns
+clk_core  bank       (827, 890)     2528 um  dlygate4sd2, two buf_8        1.88 ns
 clk_core  reorder    (2263, 276)    1304 um  two dlygate4sd3               2.05 ns
 clk_core  control    (1760, 420)    1125 um  dlygate4sd2, two buf_8        1.25 ns
 clk_acq   ACQ        (945, 264)     983 um   none                          0.60 ns  0.56 ns
-clk_acq   control    (226, 420)     420 um   two dlygate4sd3               1.65 ns
+clk_acq   control    (226, 420)     420 um   dlygate4sd3, dlygate4sd1      1.31 ns
 clk_pix   output     (2160, 215)    691 um   none                          0.47 ns
 clk_cfg   registers  (374, 571)     504 um   two dlygate4sd3, dlygate4sd1  2.00 ns
 ========  =========  =============  =======  ============================  =======  ========
@@ -868,29 +868,28 @@ corner with 5% OCV, and insertion delay is the latest such arrival of a clock.
 ===================================  ===============  =========  =======
 Sinks                                Arrivals         Insertion  Skew
 ===================================  ===============  =========  =======
-clk_core, 5,858 flops and 8 SRAMs    2.04 to 2.59 ns  2.59 ns    0.54 ns
-clk_acq, 2,133 flops                 1.75 to 2.11 ns  2.11 ns    0.36 ns
-clk_pix, 62 flops                    1.24 to 1.51 ns  1.51 ns    0.28 ns
-clk_cfg, 267 flops                   2.32 to 2.48 ns  2.48 ns    0.16 ns
-clk_core and clk_cfg crossing flops  2.09 to 2.48 ns             0.40 ns
+clk_core, 5,858 flops and 8 SRAMs    2.09 to 2.63 ns  2.63 ns    0.54 ns
+clk_acq, 2,225 flops                 1.65 to 1.96 ns  1.96 ns    0.31 ns
+clk_pix, 62 flops                    0.98 to 1.13 ns  1.13 ns    0.15 ns
+clk_cfg, 267 flops                   2.32 to 2.38 ns  2.38 ns    0.06 ns
+clk_core and clk_cfg crossing flops  2.11 to 2.45 ns             0.34 ns
 ===================================  ===============  =========  =======
 
-The deepest sinks are the write and capture flops of the lower pyramid macros,
-which the PYRAMID tree reaches through the corridor. Their late arrival is
-2.72 ns. The SRAM clock pins arrive at 2.15 to 2.23 ns. They lead the write and
-capture flops at their pins by 0.3 to 0.55 ns on the lower macros and by 0.1 to
-0.4 ns on the upper and coarse macros, which leaves the rest of the SRAM input
-hold to hold repair.
+The deepest sinks are pyramid writer and bank channel flops at the far ends of
+the PYRAMID tree, with a late arrival of 2.77 ns. The SRAM clock pins arrive at
+2.23 to 2.25 ns. They lead the write and capture flops of the 512x64 macros by
+0.22 to 0.54 ns, and those of the coarse and reorder macros by as little as
+0.01 ns, which leaves the rest of the SRAM input hold to hold repair.
 
 ========================================  ===========  =====================================
 Margin                                    Value        Derivation
 ========================================  ===========  =====================================
-insertion delay                           0.11 ns      2.7 - 2.59
+insertion delay                           0.07 ns      2.7 - 2.63
 skew, all clk_core sinks                  0.06 ns      0.6 - 0.54
-ZOOM enable path, logic and wire          5.8 ns       8.51 - 0.26 - (2.45 x 1.05 -
-                                                       0.78 x 0.95) - 0.48 clock to Q -
+ZOOM enable path, logic and wire          5.9 ns       8.51 - 0.26 - (2.45 x 1.05 -
+                                                       0.87 x 0.95) - 0.48 clock to Q -
                                                        0.15 gate setup
-512x64 read into capture flops            0.9 ns       8.51 + (2.26 x 0.95 - 2.15 x 1.05)
+512x64 read into capture flops            1.0 ns       8.51 + (2.46 x 0.95 - 2.23 x 1.05)
                                                        - 0.26 - 0.3 setup - 6.56 x 1.05
 ========================================  ===========  =====================================
 

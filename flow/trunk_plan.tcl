@@ -22,11 +22,11 @@ set trunk_plan {
   clk_core {
     output {
       route {{2465 90} {1850 90} {1850 420} {2060 420}}
-      drives {gate u_gate_output buffered} pad {sg13g2_dlygate4sd2_1 sg13g2_buf_8} arrival 1.20
+      drives {gate u_gate_output buffered} pad {sg13g2_dlygate4sd2_1 sg13g2_buf_8 sg13g2_buf_8} arrival 1.30
     }
     zoom {
       route {{2465 90} {1850 90} {1850 690} {1780 690}}
-      drives {gate u_gate_zoom buffered} pad {} arrival 0.78
+      drives {gate u_gate_zoom buffered} pad {sg13g2_buf_8} arrival 0.88
     }
     pyramid {
       route {{2465 90} {1850 90} {1850 690} {1000 690}}
@@ -34,7 +34,7 @@ set trunk_plan {
     }
     bank {
       route {{2465 90} {1850 90} {1850 690} {827 690} {827 890}}
-      drives {macros *u_pyramid_bank*} pad {sg13g2_dlygate4sd2_1 sg13g2_buf_8} arrival 1.78
+      drives {macros *u_pyramid_bank*} pad {sg13g2_dlygate4sd2_1 sg13g2_buf_8 sg13g2_buf_8} arrival 1.88
     }
     reorder {
       route {{2465 90} {1850 90} {1850 276} {2263 276}}
@@ -52,7 +52,7 @@ set trunk_plan {
     }
     control {
       route {{226 90} {226 420}}
-      drives {flops} pad {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1} arrival 1.65
+      drives {flops} pad {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1} arrival 1.31
     }
   }
   clk_pix {
