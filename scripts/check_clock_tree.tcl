@@ -35,8 +35,9 @@ proc arrivals {pin} {
 }
 
 # sinks
-# A sink's arrival is the mean of its early and late arrival, as the sign-off tool counts
-# clock latency, and the late arrival is printed beside the insertion delay.
+# Insertion delay is the latest late-derated arrival, because the target is stated with 5%
+# OCV. Skew compares the mean of each sink's early and late arrival, as the sign-off tool
+# counts clock latency, since the derate on the shared trunk cancels between two sinks.
 # Arrivals are read from the timer's paths, which a full update fills.
 sta::worst_slack_cmd max
 # Flops and macro clock pins count, the regional gates do not.
@@ -72,9 +73,9 @@ foreach clock [lsort [dict keys $sinks]] {
   }
   set late [lsort -real -index 0 $late]
   set middles [lsort -real -index 0 $middles]
-  lassign [lindex $middles end] insertion pin
-  verdict [expr {$insertion <= $tree_insertion_limit}] [format "%s insertion %.3f ns (limit %.2f, late %.3f) at %s, %d sinks" \
-    $clock $insertion $tree_insertion_limit [lindex $late end 0] $pin [llength $late]]
+  lassign [lindex $late end] insertion pin
+  verdict [expr {$insertion <= $tree_insertion_limit}] [format "%s insertion %.3f ns (limit %.2f, mean %.3f) at %s, %d sinks" \
+    $clock $insertion $tree_insertion_limit [lindex $middles end 0] $pin [llength $late]]
   lassign [lindex $middles 0] early early_pin
   lassign [lindex $middles end] latest latest_pin
   verdict [expr {$latest - $early <= $tree_skew_limit}] [format "%s skew %.3f ns (limit %.2f), %.3f at %s to %.3f at %s, %d macro pins" \
