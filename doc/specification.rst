@@ -861,14 +861,15 @@ The measured column gives each gate's clock pin after the tree. The measured
 arrival of each gate must lie within 0.15 ns of its plan. The budgets are 2.7 ns
 of insertion delay and 0.6 ns of skew within each domain and between clk_core
 and clk_cfg at the crossing flops. Skew covers every sink, SRAM clock pins
-included. A sink's arrival is the mean of its early and late arrival at the slow
-corner with 5% OCV, and insertion delay is the latest such arrival of a clock.
+included. Skew compares each sink's mean of early and late arrival at the slow
+corner with 5% OCV. Insertion delay is the latest late arrival of a clock,
+because the target carries the OCV.
 ``make check-clock-tree`` measures them all.
 
 ===================================  ===============  =========  =======
 Sinks                                Arrivals         Insertion  Skew
 ===================================  ===============  =========  =======
-clk_core, 5,858 flops and 8 SRAMs    2.09 to 2.63 ns  2.63 ns    0.54 ns
+clk_core, 5,858 flops and 8 SRAMs    2.09 to 2.63 ns  2.77 ns    0.54 ns
 clk_acq, 2,225 flops                 1.65 to 1.96 ns  1.96 ns    0.31 ns
 clk_pix, 62 flops                    0.98 to 1.13 ns  1.13 ns    0.15 ns
 clk_cfg, 267 flops                   2.32 to 2.38 ns  2.38 ns    0.06 ns
@@ -884,7 +885,7 @@ the PYRAMID tree, with a late arrival of 2.77 ns. The SRAM clock pins arrive at
 ========================================  ===========  =====================================
 Margin                                    Value        Derivation
 ========================================  ===========  =====================================
-insertion delay                           0.07 ns      2.7 - 2.63
+insertion delay                           -0.07 ns     2.7 - 2.77, missed
 skew, all clk_core sinks                  0.06 ns      0.6 - 0.54
 ZOOM enable path, logic and wire          5.9 ns       8.51 - 0.26 - (2.45 x 1.05 -
                                                        0.87 x 0.95) - 0.48 clock to Q -
