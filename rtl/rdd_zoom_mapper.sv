@@ -64,51 +64,96 @@ module rdd_zoom_mapper #(
   localparam int QUEUE_DEPTH = 5;
   localparam int ENTRY_DEPTH = 5;
 
-  // setup: step multiples and the level of each column width
-  logic [3:0]           setup_count_q;
-  logic [43:0]          multiple_sum_q;
-  logic [B:1][43:0]     step_multiple_q;
-  logic [1:0]           level_narrow_q;
-  logic [1:0]           level_wide_q;
-  logic [43:0]          multiple_next;
-  logic [23:0]          width;
-  logic                 walker_load;
+  // setup: step multiples, word distances and the level of each column width
+  localparam int SETUP_BITS = $clog2(3 * B + 5);
+  localparam int LOAD_AT = 3 * B;
+  localparam int READY_AT = 3 * B + 4;
 
-  // carry select on the upper half, as in the walkers
-  logic [22:0] multiple_lower;
-  logic [21:0] multiple_upper;
-  logic [21:0] multiple_upper_carry;
+  logic [SETUP_BITS-1:0] setup_count_q;
+  logic [2:0]            phase_q;
+  logic                  first_q;
+  logic [14:0]           multiple_low_q;
+  logic [14:0]           multiple_middle_q;
+  logic [13:0]           multiple_high_q;
+  logic                  low_carry_q;
+  logic                  middle_carry_q;
+  logic [B:1][43:0]      step_multiple_q;
+  logic [2:0][20:0]      gap_step_q;
+  logic [20:0]           gap_start_q;
+  logic                  step_words_zero_q;
+  logic                  step_words_one_q;
+  logic [1:0]            level_narrow_q;
+  logic [1:0]            level_wide_q;
+  logic                  walker_load_q;
+  logic [43:0]           step;
+  logic [13:0]           multiple_high_next;
+  logic [23:0]           width;
+  logic [16:0]           start_fraction_sum;
+  logic [24:0]           start_span;
 
-  assign multiple_lower = {1'b0, multiple_sum_q[21:0]} + {1'b0, snap_step[21:0]};
-  assign multiple_upper = multiple_sum_q[43:22] + {4'd0, snap_step[39:22]};
-  assign multiple_upper_carry = multiple_sum_q[43:22] + {4'd0, snap_step[39:22]} + 22'd1;
-  assign multiple_next = {multiple_lower[22] ? multiple_upper_carry : multiple_upper, multiple_lower[21:0]};
+  // each multiple takes three cycles, fifteen bits of the sum at a time
+  assign step = {4'd0, snap_step};
+  assign multiple_high_next = (first_q ? 14'd0 : multiple_high_q) + step[43:30] + 14'(middle_carry_q);
   assign width = snap_step[39:16];
-  assign walker_load = setup_count_q == 4'(B + 1);
+
+  // the open column's last word lies (start[3:0] + width of column 0 - 1) / 16 words on
+  assign start_fraction_sum = {1'b0, snap_start[15:0]} + {1'b0, snap_step[15:0]};
+  assign start_span = {21'd0, snap_start[19:16]} + {1'b0, width} + 25'(start_fraction_sum[16]) - 25'd1;
 
   always_ff @(posedge clk_zoom or negedge rst_n) begin
     if (!rst_n) begin
       setup_count_q <= '0;
-      multiple_sum_q <= '0;
+      phase_q <= '0;
+      first_q <= 1'b0;
+      multiple_low_q <= '0;
+      multiple_middle_q <= '0;
+      multiple_high_q <= '0;
+      low_carry_q <= 1'b0;
+      middle_carry_q <= 1'b0;
       step_multiple_q <= '0;
+      gap_step_q <= '0;
+      gap_start_q <= '0;
+      step_words_zero_q <= 1'b0;
+      step_words_one_q <= 1'b0;
       level_narrow_q <= '0;
       level_wide_q <= '0;
+      walker_load_q <= 1'b0;
       map_ready <= 1'b0;
     end else if (rdo_start) begin
-      setup_count_q <= 4'd1;
-      multiple_sum_q <= '0;
+      setup_count_q <= SETUP_BITS'(1);
+      phase_q <= 3'b001;
+      first_q <= 1'b1;
+      walker_load_q <= 1'b0;
       map_ready <= 1'b0;
-    end else if (setup_count_q != 4'd0) begin
-      if (setup_count_q <= 4'(B)) begin
-        multiple_sum_q <= multiple_next;
-        step_multiple_q <= {multiple_next, step_multiple_q[B:2]};
+    end else if (setup_count_q != '0) begin
+      if (setup_count_q <= SETUP_BITS'(LOAD_AT)) begin
+        phase_q <= {phase_q[1:0], phase_q[2]};
+        if (phase_q[0]) begin
+          {low_carry_q, multiple_low_q} <= {1'b0, first_q ? 15'd0 : multiple_low_q} + {1'b0, step[14:0]};
+        end
+        if (phase_q[1]) begin
+          {middle_carry_q, multiple_middle_q} <= {1'b0, first_q ? 15'd0 : multiple_middle_q} + {1'b0, step[29:15]}
+                                                 + 16'(low_carry_q);
+        end
+        if (phase_q[2]) begin
+          first_q <= 1'b0;
+          multiple_high_q <= multiple_high_next;
+          step_multiple_q <= {multiple_high_next, multiple_middle_q, multiple_low_q, step_multiple_q[B:2]};
+        end
       end
-      if (setup_count_q == 4'(B + 4)) begin
+      walker_load_q <= setup_count_q == SETUP_BITS'(LOAD_AT);
+      if (setup_count_q == SETUP_BITS'(READY_AT)) begin
         setup_count_q <= '0;
         map_ready <= 1'b1;
       end else begin
-        setup_count_q <= setup_count_q + 4'd1;
+        setup_count_q <= setup_count_q + SETUP_BITS'(1);
       end
+      gap_step_q[0] <= {1'b0, snap_step[39:20]} - 21'd1;
+      gap_step_q[1] <= {1'b0, snap_step[39:20]};
+      gap_step_q[2] <= {1'b0, snap_step[39:20]} + 21'd1;
+      gap_start_q <= start_span[24:4];
+      step_words_zero_q <= snap_step[39:20] == 20'd0;
+      step_words_one_q <= snap_step[39:20] == 20'd1;
       level_narrow_q <= (width >= 24'h400000) ? 2'd3 : (width >= 24'h040000) ? 2'd2
                         : (width >= 24'h004000) ? 2'd1 : 2'd0;
       level_wide_q <= (width >= 24'h3fffff) ? 2'd3 : (width >= 24'h03ffff) ? 2'd2
@@ -144,11 +189,15 @@ module rdd_zoom_mapper #(
     .clk(clk_zoom),
     .rst_n(rst_n),
     .clear(rdo_start),
-    .load(walker_load),
+    .load(walker_load_q),
     .run(walk),
     .start_position(snap_start),
     .step_multiple(step_multiple_q),
-    .step_odd(snap_step[16]),
+    .step_low(snap_step[19:16]),
+    .step_words_zero(step_words_zero_q),
+    .step_words_one(step_words_one_q),
+    .gap_step(gap_step_q),
+    .gap_start(gap_start_q),
     .columns(snap_columns),
     .sample_limit({snap_words, 4'd0}),
     .fine_published(snap_fine),
@@ -169,7 +218,6 @@ module rdd_zoom_mapper #(
     .pass_end(),
     .pass_wide(),
     .pass_final(),
-    .finished(),
     .empty()
   );
 
@@ -179,11 +227,15 @@ module rdd_zoom_mapper #(
     .clk(clk_zoom),
     .rst_n(rst_n),
     .clear(rdo_start),
-    .load(walker_load),
+    .load(walker_load_q),
     .run(walk),
     .start_position(snap_start),
     .step_multiple(step_multiple_q),
-    .step_odd(snap_step[16]),
+    .step_low(snap_step[19:16]),
+    .step_words_zero(step_words_zero_q),
+    .step_words_one(step_words_one_q),
+    .gap_step(gap_step_q),
+    .gap_start(gap_start_q),
     .columns(snap_columns),
     .sample_limit({snap_words, 4'd0}),
     .fine_published(snap_fine),
@@ -204,20 +256,28 @@ module rdd_zoom_mapper #(
     .pass_end(pass_end),
     .pass_wide(pass_wide),
     .pass_final(pass_final),
-    .finished(),
     .empty(map_empty)
   );
 
   // raw reads, tags in order, one tag per unconsumed word
   logic [5:0] tag_q;
   logic [6:0] tags_used_q;
+  logic [5:0] tag_next;
+  logic [6:0] tags_kept;
+  logic [6:0] tags_issued;
+  logic       request_waiting;
   logic       request_load;
 
   // a pass left over from an earlier readout must not leave before the walkers are cleared
-  assign request_load = request_valid && !request_pyramid && request_new_word
-                        && (tags_used_q != 7'd64) && zoom_en && rdo_run
-                        && (!rd_req_valid || rd_req_ready);
+  assign request_waiting = request_valid && !request_pyramid && request_new_word
+                           && (tags_used_q != 7'd64) && zoom_en && rdo_run;
+  assign request_load = request_waiting && (!rd_req_valid || rd_req_ready);
   assign request_take = request_load || (request_valid && (request_pyramid || !request_new_word));
+
+  // the hub's ready only selects between counts formed in advance
+  assign tag_next = tag_q + 6'd1;
+  assign tags_kept = tags_used_q - 7'(word_take);
+  assign tags_issued = tags_used_q + 7'd1 - 7'(word_take);
 
   always_ff @(posedge clk_zoom or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,8 +287,8 @@ module rdd_zoom_mapper #(
       tag_q <= '0;
       tags_used_q <= '0;
     end else begin
-      tag_q <= tag_q + 6'(request_load);
-      tags_used_q <= tags_used_q + 7'(request_load) - 7'(word_take);
+      tag_q <= request_load ? tag_next : tag_q;
+      tags_used_q <= request_load ? tags_issued : tags_kept;
     end
   end
 
