@@ -51,8 +51,39 @@ module rdd_column_reducer #(
     return (left > right) ? left : right;
   endfunction
 
-  // S times R as two carry-save rows, bits 39:0 only, because no adder that wide fits the cycle
-  function automatic logic [1:0][39:0] product_rows(input logic [31:0] sum, input logic [32:0] recip);
+  // the same for a segment inside one word: twelve rows of its sum times the short reciprocal
+  function automatic logic [47:0] small_product_rows(input logic [11:0] sum, input logic [16:0] recip);
+    logic [17:0][23:0] row;
+    logic [23:0] sum_bits;
+    logic [23:0] carry_bits;
+    int count;
+    int next;
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      row[bit_index] = sum[bit_index] ? (24'(recip) << bit_index) : 24'd0;
+    end
+    count = 12;
+    while (count > 2) begin
+      next = 0;
+      for (int group = 0; group + 2 < count; group += 3) begin
+        sum_bits = row[group] ^ row[group+1] ^ row[group+2];
+        carry_bits = (row[group] & row[group+1]) | (row[group] & row[group+2]) | (row[group+1] & row[group+2]);
+        row[next] = sum_bits;
+        row[next+1] = carry_bits << 1;
+        next += 2;
+      end
+      for (int group = (count / 3) * 3; group < count; group++) begin
+        row[next] = row[group];
+        next += 1;
+      end
+      count = next;
+    end
+    return {row[1], row[0]};
+  endfunction
+
+  // S times R as two carry-save rows, bits 39:0 only, because no adder that wide fits the cycle;
+  // S may carry one more 2^16 that the column merge left pending
+  function automatic logic [1:0][39:0] product_rows(input logic [31:0] sum, input logic carry16,
+                                                     input logic [32:0] recip);
     logic [47:0][39:0] row;
     logic [39:0] sum_bits;
     logic [39:0] carry_bits;
@@ -61,7 +92,8 @@ module rdd_column_reducer #(
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
       row[bit_index] = sum[bit_index] ? (40'(recip) << bit_index) : 40'd0;
     end
-    count = 32;
+    row[32] = carry16 ? (40'(recip) << 16) : 40'd0;
+    count = 33;
     while (count > 2) begin
       next = 0;
       for (int group = 0; group + 2 < count; group += 3) begin
@@ -228,10 +260,11 @@ module rdd_column_reducer #(
     end
   end
 
-  // reduction 2: spans of four and eight lanes, then the segment select
+  // reduction 2: spans of four lanes, then the segment select. Every lane from 8 up has lane 7 as
+  // its partner for spans of eight, so that last level is left to the next stage, after the select.
   logic [15:0][7:0]  scan2_min;
   logic [15:0][7:0]  scan2_max;
-  logic [15:0][11:0] scan2_sum;
+  logic [15:0][10:0] scan2_sum;
   logic [15:0]       scan2_flag;
 
   always_comb begin
@@ -239,18 +272,16 @@ module rdd_column_reducer #(
     for (int lane = 0; lane < 16; lane++) begin
       scan2_min[lane] = r1_min[lane];
       scan2_max[lane] = r1_max[lane];
-      scan2_sum[lane] = {2'd0, r1_sum[lane]};
+      scan2_sum[lane] = {1'b0, r1_sum[lane]};
       scan2_flag[lane] = r1_flag[lane];
     end
-    for (int level = 2; level < 4; level++) begin
-      for (int lane = 0; lane < 16; lane++) begin
-        if (((lane >> level) & 1) == 1) begin
-          partner = ((lane >> (level + 1)) << (level + 1)) + (1 << level) - 1;
-          scan2_min[lane] = minimum(scan2_min[partner] | {8{scan2_flag[lane]}}, scan2_min[lane]);
-          scan2_max[lane] = maximum(scan2_max[partner] & {8{!scan2_flag[lane]}}, scan2_max[lane]);
-          scan2_sum[lane] = (scan2_sum[partner] & {12{!scan2_flag[lane]}}) + scan2_sum[lane];
-          scan2_flag[lane] = scan2_flag[lane] | scan2_flag[partner];
-        end
+    for (int lane = 0; lane < 16; lane++) begin
+      if (((lane >> 2) & 1) == 1) begin
+        partner = ((lane >> 3) << 3) + 3;
+        scan2_min[lane] = minimum(scan2_min[partner] | {8{scan2_flag[lane]}}, scan2_min[lane]);
+        scan2_max[lane] = maximum(scan2_max[partner] & {8{!scan2_flag[lane]}}, scan2_max[lane]);
+        scan2_sum[lane] = (scan2_sum[partner] & {11{!scan2_flag[lane]}}) + scan2_sum[lane];
+        scan2_flag[lane] = scan2_flag[lane] | scan2_flag[partner];
       end
     end
   end
@@ -262,10 +293,15 @@ module rdd_column_reducer #(
   logic [15:0]           r2_mean;
   logic [B-1:0][7:0]     r2_min;
   logic [B-1:0][7:0]     r2_max;
-  logic [B-1:0][11:0]    r2_sum;
+  logic [B-1:0][10:0]    r2_sum;
+  logic [B-1:0]          r2_join;
+  logic [7:0]            r2_low_min;
+  logic [7:0]            r2_low_max;
+  logic [10:0]           r2_low_sum;
   logic [7:0]            r2_tail_min;
   logic [7:0]            r2_tail_max;
-  logic [11:0]           r2_tail_sum;
+  logic [10:0]           r2_tail_sum;
+  logic                  r2_tail_join;
   logic [COUNT_BITS-1:0] r2_count;
   logic [B-1:0]          r2_wide;
   logic                  r2_final;
@@ -279,9 +315,14 @@ module rdd_column_reducer #(
       r2_min <= '0;
       r2_max <= '0;
       r2_sum <= '0;
+      r2_join <= '0;
+      r2_low_min <= '0;
+      r2_low_max <= '0;
+      r2_low_sum <= '0;
       r2_tail_min <= '0;
       r2_tail_max <= '0;
       r2_tail_sum <= '0;
+      r2_tail_join <= 1'b0;
       r2_count <= '0;
       r2_wide <= '0;
       r2_final <= 1'b0;
@@ -294,21 +335,41 @@ module rdd_column_reducer #(
         r2_min[slot] <= scan2_min[r1_select[slot]];
         r2_max[slot] <= scan2_max[r1_select[slot]];
         r2_sum[slot] <= scan2_sum[r1_select[slot]];
+        r2_join[slot] <= (r1_select[slot] >= 4'd8) && !scan2_flag[r1_select[slot]];
       end
+      r2_low_min <= scan2_min[7];
+      r2_low_max <= scan2_max[7];
+      r2_low_sum <= scan2_sum[7];
       r2_tail_min <= r1_tail_valid ? scan2_min[15] : 8'hff;
       r2_tail_max <= r1_tail_valid ? scan2_max[15] : 8'h00;
-      r2_tail_sum <= r1_tail_valid ? scan2_sum[15] : 12'd0;
+      r2_tail_sum <= r1_tail_valid ? scan2_sum[15] : 11'd0;
+      r2_tail_join <= r1_tail_valid && !scan2_flag[15];
       r2_count <= r1_count;
       r2_wide <= r1_wide;
       r2_final <= r1_final;
     end
   end
 
-  // reduction 3: the first segment's sum, or a pyramid entry's mean scaled to a sum
-  logic [31:0] head_sum;
+  // reduction 3: spans of eight lanes for the selected segments, then the first segment's sum or a
+  // pyramid entry's mean scaled to a sum
+  logic [B-1:0][7:0]  final_min;
+  logic [B-1:0][7:0]  final_max;
+  logic [B-1:0][11:0] final_sum;
+  logic [7:0]         tail_min;
+  logic [7:0]         tail_max;
+  logic [11:0]        tail_sum;
+  logic [31:0]        head_sum;
 
   always_comb begin
-    head_sum = {20'd0, r2_sum[0]};
+    for (int slot = 0; slot < B; slot++) begin
+      final_min[slot] = minimum(r2_low_min | {8{!r2_join[slot]}}, r2_min[slot]);
+      final_max[slot] = maximum(r2_low_max & {8{r2_join[slot]}}, r2_max[slot]);
+      final_sum[slot] = {1'b0, r2_low_sum & {11{r2_join[slot]}}} + {1'b0, r2_sum[slot]};
+    end
+    tail_min = minimum(r2_low_min | {8{!r2_tail_join}}, r2_tail_min);
+    tail_max = maximum(r2_low_max & {8{r2_tail_join}}, r2_tail_max);
+    tail_sum = {1'b0, r2_low_sum & {11{r2_tail_join}}} + {1'b0, r2_tail_sum};
+    head_sum = {20'd0, final_sum[0]};
     if (r2_pyramid) begin
       case (r2_level)
         2'd1: head_sum = {10'd0, r2_mean, 6'd0};
@@ -345,15 +406,15 @@ module rdd_column_reducer #(
       r3_final <= 1'b0;
     end else begin
       r3_valid <= r2_valid && !rdo_start;
-      r3_min <= r2_min;
-      r3_max <= r2_max;
+      r3_min <= final_min;
+      r3_max <= final_max;
       r3_head_sum <= head_sum;
       for (int slot = 1; slot < B; slot++) begin
-        r3_sum[slot] <= r2_sum[slot];
+        r3_sum[slot] <= final_sum[slot];
       end
-      r3_tail_min <= r2_tail_min;
-      r3_tail_max <= r2_tail_max;
-      r3_tail_sum <= r2_tail_sum;
+      r3_tail_min <= tail_min;
+      r3_tail_max <= tail_max;
+      r3_tail_sum <= tail_sum;
       r3_count <= r2_count;
       r3_wide <= r2_wide;
       r3_final <= r2_final;
@@ -363,18 +424,34 @@ module rdd_column_reducer #(
   // column merge: the open column takes the first segment, the tail opens the next
   logic [7:0]  open_min_q;
   logic [7:0]  open_max_q;
-  logic [31:0] open_sum_q;
+  logic [15:0] open_low_q;
+  logic [15:0] open_high_q;
+  logic        open_carry_q;
   logic        open_fresh_q;
   logic [10:0] column_q;
   logic [7:0]  merged_min;
   logic [7:0]  merged_max;
-  logic [31:0] merged_sum;
+  logic [16:0] merged_low;
+  logic [15:0] merged_high;
 
-  // a readout starts with an empty column by masking the accumulators, so the start reaches one flop
+  // A readout starts with an empty column by masking the accumulators, so the start reaches one
+  // flop. The sum is kept in halves, and the carry out of the lower half waits a merge before it
+  // joins the upper half, so each merge adds sixteen bits.
   always_comb begin
     merged_min = minimum(open_min_q | {8{open_fresh_q}}, r3_min[0]);
     merged_max = maximum(open_max_q & {8{!open_fresh_q}}, r3_max[0]);
-    merged_sum = (open_sum_q & {32{!open_fresh_q}}) + r3_head_sum;
+    merged_low = {1'b0, open_low_q & {16{!open_fresh_q}}} + {1'b0, r3_head_sum[15:0]};
+    merged_high = (open_high_q & {16{!open_fresh_q}}) + r3_head_sum[31:16] + 16'(open_carry_q && !open_fresh_q);
+  end
+
+  // A segment inside one word is at most 15 samples, where (S * ceil(2^16/n)) >> 16 is exact and
+  // below 2^24. Its rows are formed here and added in the first multiply stage.
+  logic [B-1:1][47:0] small_rows;
+
+  always_comb begin
+    for (int slot = 1; slot < B; slot++) begin
+      small_rows[slot] = small_product_rows(r3_sum[slot], r3_wide[slot] ? recip_small_wide : recip_small_narrow);
+    end
   end
 
   logic                  m_final;
@@ -382,8 +459,8 @@ module rdd_column_reducer #(
   logic [B-1:0][7:0]     m_min;
   logic [B-1:0][7:0]     m_max;
   logic [31:0]           m_sum;
-  logic [B-1:1][11:0]    m_small_sum;
-  logic [B-1:1][16:0]    m_small_recip;
+  logic                  m_carry;
+  logic [B-1:1][47:0]    m_small_rows;
   logic [10:0]           m_column;
   logic [32:0]           m_recip;
 
@@ -391,7 +468,9 @@ module rdd_column_reducer #(
     if (!rst_n) begin
       open_min_q <= 8'hff;
       open_max_q <= 8'h00;
-      open_sum_q <= '0;
+      open_low_q <= '0;
+      open_high_q <= '0;
+      open_carry_q <= 1'b0;
       open_fresh_q <= 1'b1;
       column_q <= '0;
       m_final <= 1'b0;
@@ -399,8 +478,8 @@ module rdd_column_reducer #(
       m_min <= '0;
       m_max <= '0;
       m_sum <= '0;
-      m_small_sum <= '0;
-      m_small_recip <= '0;
+      m_carry <= 1'b0;
+      m_small_rows <= '0;
       m_column <= '0;
       m_recip <= '0;
     end else begin
@@ -412,11 +491,9 @@ module rdd_column_reducer #(
       m_max <= r3_max;
       m_min[0] <= merged_min;
       m_max[0] <= merged_max;
-      m_sum <= merged_sum;
-      for (int slot = 1; slot < B; slot++) begin
-        m_small_sum[slot] <= r3_sum[slot];
-        m_small_recip[slot] <= r3_wide[slot] ? recip_small_wide : recip_small_narrow;
-      end
+      m_sum <= {merged_high, merged_low[15:0]};
+      m_carry <= merged_low[16];
+      m_small_rows <= small_rows;
       m_column <= column_q;
       m_recip <= r3_wide[0] ? recip_wide : recip_narrow;
       if (rdo_start) begin
@@ -428,15 +505,25 @@ module rdd_column_reducer #(
         if (r3_count == '0) begin
           open_min_q <= merged_min;
           open_max_q <= merged_max;
-          open_sum_q <= merged_sum;
+          open_low_q <= merged_low[15:0];
+          open_high_q <= merged_high;
+          open_carry_q <= merged_low[16];
         end else begin
           open_min_q <= r3_tail_min;
           open_max_q <= r3_tail_max;
-          open_sum_q <= {20'd0, r3_tail_sum};
+          open_low_q <= {4'd0, r3_tail_sum};
+          open_high_q <= '0;
+          open_carry_q <= 1'b0;
         end
       end
     end
   end
+
+  function automatic logic [7:0] small_mean(input logic [47:0] rows);
+    logic [23:0] total;
+    total = rows[47:24] + rows[23:0];
+    return total[23:16];
+  endfunction
 
   // multiply 1: partial products of S times the reciprocal of its width
   logic               x1_final;
@@ -462,10 +549,9 @@ module rdd_column_reducer #(
       x1_min <= m_min;
       x1_max <= m_max;
       x1_column <= m_column;
-      x1_rows <= product_rows(m_sum, m_recip);
-      // a segment inside one word is at most 15 samples, where (S * ceil(2^16/n)) >> 16 is exact
+      x1_rows <= product_rows(m_sum, m_carry, m_recip);
       for (int slot = 1; slot < B; slot++) begin
-        x1_small_mean[slot] <= 8'(({17'd0, m_small_sum[slot]} * {12'd0, m_small_recip[slot]}) >> 16);
+        x1_small_mean[slot] <= small_mean(m_small_rows[slot]);
       end
     end
   end
