@@ -13,6 +13,7 @@ module rdd_reciprocal (
   logic [24:0] remainder_q;
   logic [5:0]  count_q;
   logic        busy_q;
+  logic        carry_q;
   logic [25:0] shifted;
   logic [25:0] difference;
 
@@ -25,6 +26,7 @@ module rdd_reciprocal (
       remainder_q <= '0;
       count_q <= '0;
       busy_q <= 1'b0;
+      carry_q <= 1'b0;
       ready <= 1'b0;
       reciprocal <= '0;
       reciprocal_small <= '0;
@@ -46,7 +48,12 @@ module rdd_reciprocal (
           reciprocal <= {reciprocal[31:0], 1'b0};
         end
       end else if (count_q == 6'd32) begin
-        reciprocal <= reciprocal + 1'b1;
+        // the final increment runs over three cycles, eleven bits at a time
+        {carry_q, reciprocal[10:0]} <= {1'b0, reciprocal[10:0]} + 12'd1;
+      end else if (count_q == 6'd33) begin
+        {carry_q, reciprocal[21:11]} <= {1'b0, reciprocal[21:11]} + 12'(carry_q);
+      end else if (count_q == 6'd34) begin
+        reciprocal[32:22] <= reciprocal[32:22] + 11'(carry_q);
       end else begin
         // ceil(2^16 / n) equals ceil(ceil(2^32 / n) / 2^16)
         reciprocal_small <= reciprocal[32:16] + 17'(reciprocal[15:0] != 16'd0);
