@@ -303,7 +303,9 @@ module rdd_acq_reducer (
   end
 
   // The channel of the word in the partial stage and of the word behind it are
-  // registered one-hot, because they select and enable whole channel states.
+  // registered one-hot, because they select and write whole channel states. The
+  // fine and roll halves of each channel state have their own write flops, which
+  // also carry the clears of the setup.
   logic        partial_valid_q;
   logic [1:0]  partial_channel_q;
   logic [7:0]  partial_min_q;
@@ -311,9 +313,15 @@ module rdd_acq_reducer (
   logic [11:0] partial_sum_q;
   logic [39:0] product_sum_q;
   logic [39:0] product_carry_q;
-  logic [3:0]  update_q;
+  logic [3:0]  update;
+  logic [7:0]  clear_next;
+  logic [3:0]  fine_write_q;
+  logic [3:0]  roll_write_q;
   logic [3:0]  select_q;
   logic        forward_q;
+
+  assign update = (word_valid_q && !setup_start_q) ? (4'b0001 << word_channel_q) : 4'b0000;
+  assign clear_next = {clear_q[6:0], setup_start_q};
 
   always_ff @(posedge clk_reduce or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,7 +332,8 @@ module rdd_acq_reducer (
       partial_sum_q <= '0;
       product_sum_q <= '0;
       product_carry_q <= '0;
-      update_q <= '0;
+      fine_write_q <= '0;
+      roll_write_q <= '0;
       select_q <= 4'b0001;
       forward_q <= 1'b0;
     end else begin
@@ -335,7 +344,10 @@ module rdd_acq_reducer (
       partial_sum_q <= word_sum_q;
       product_sum_q <= product_sum;
       product_carry_q <= product_carry;
-      update_q <= (word_valid_q && !setup_start_q) ? (4'b0001 << word_channel_q) : 4'b0000;
+      for (int c = 0; c < 4; c++) begin
+        fine_write_q[c] <= update[c] || clear_next[2*c];
+        roll_write_q[c] <= update[c] || clear_next[2*c+1];
+      end
       select_q <= 4'b0001 << tree_channel_q;
       forward_q <= word_valid_q && !setup_start_q && (word_channel_q == tree_channel_q);
     end
@@ -349,54 +361,35 @@ module rdd_acq_reducer (
   // word of the channel closes a fine entry or a roll column.
   typedef struct packed {
     logic [20:0] count;
-    logic        fine_last;
-    logic [7:0]  fine_min;
-    logic [7:0]  fine_max;
-    logic [9:0]  fine_high;
-    logic        fine_carry;
-    logic [11:0] fine_low;
-    logic        roll_last;
-    logic [15:0] roll_count;
-    logic [10:0] roll_column;
-    logic [7:0]  roll_min;
-    logic [7:0]  roll_max;
-    logic [12:0] roll_high;
-    logic [1:0]  roll_high_carry;
-    logic [12:0] roll_middle;
-    logic [1:0]  roll_middle_carry;
-    logic [13:0] roll_low;
+    logic        last;
+    logic [7:0]  min;
+    logic [7:0]  max;
+    logic [9:0]  high;
+    logic        carry;
+    logic [11:0] low;
+  } fine_state_t;
+
+  typedef struct packed {
+    logic        last;
+    logic [15:0] count;
+    logic [10:0] column;
+    logic [7:0]  min;
+    logic [7:0]  max;
+    logic [12:0] high;
+    logic [1:0]  high_carry;
+    logic [12:0] middle;
+    logic [1:0]  middle_carry;
+    logic [13:0] low;
+  } roll_state_t;
+
+  typedef struct packed {
+    fine_state_t fine;
+    roll_state_t roll;
   } channel_state_t;
 
-  // count, fine flag, min, max and sum, roll flag, count, column, min, max and product
-  localparam channel_state_t CLEARED = {21'd0, 1'b0, 8'hff, 8'h00, 23'd0, 1'b0, 16'd0, 11'd0, 8'hff, 8'h00,
-                                        44'd0};
-
-  function automatic channel_state_t restart(input channel_state_t state, input logic fine, input logic roll);
-    channel_state_t value;
-    value = state;
-    if (fine) begin
-      value.count = '0;
-      value.fine_last = '0;
-      value.fine_min = '1;
-      value.fine_max = '0;
-      value.fine_high = '0;
-      value.fine_carry = '0;
-      value.fine_low = '0;
-    end
-    if (roll) begin
-      value.roll_last = '0;
-      value.roll_count = '0;
-      value.roll_column = '0;
-      value.roll_min = '1;
-      value.roll_max = '0;
-      value.roll_high = '0;
-      value.roll_high_carry = '0;
-      value.roll_middle = '0;
-      value.roll_middle_carry = '0;
-      value.roll_low = '0;
-    end
-    return value;
-  endfunction
+  // count, flag, min, max and sum; flag, count, column, min, max and product
+  localparam fine_state_t FINE_CLEARED = {21'd0, 1'b0, 8'hff, 8'h00, 23'd0};
+  localparam roll_state_t ROLL_CLEARED = {1'b0, 16'd0, 11'd0, 8'hff, 8'h00, 44'd0};
 
   channel_state_t [3:0] channel_q;
   channel_state_t       current_q;
@@ -417,90 +410,76 @@ module rdd_acq_reducer (
     end
   end
 
-  assign fine_full = current_q.count[20];
-  assign fine_low_sum = 13'(current_q.fine_low) + 13'(partial_sum_q);
-  assign roll_low_sum = 16'(current_q.roll_low) + 16'(product_sum_q[13:0]) + 16'(product_carry_q[13:0]);
-  assign roll_middle_sum = 15'(current_q.roll_middle) + 15'(product_sum_q[26:14]) + 15'(product_carry_q[26:14])
-                           + 15'(current_q.roll_middle_carry[0]) + 15'(current_q.roll_middle_carry[1]);
-  assign roll_high_sum = current_q.roll_high + product_sum_q[39:27] + product_carry_q[39:27]
-                         + 13'(current_q.roll_high_carry[0]) + 13'(current_q.roll_high_carry[1]);
+  assign fine_full = current_q.fine.count[20];
+  assign fine_low_sum = 13'(current_q.fine.low) + 13'(partial_sum_q);
+  assign roll_low_sum = 16'(current_q.roll.low) + 16'(product_sum_q[13:0]) + 16'(product_carry_q[13:0]);
+  assign roll_middle_sum = 15'(current_q.roll.middle) + 15'(product_sum_q[26:14]) + 15'(product_carry_q[26:14])
+                           + 15'(current_q.roll.middle_carry[0]) + 15'(current_q.roll.middle_carry[1]);
+  assign roll_high_sum = current_q.roll.high + product_sum_q[39:27] + product_carry_q[39:27]
+                         + 13'(current_q.roll.high_carry[0]) + 13'(current_q.roll.high_carry[1]);
 
   // the channel state with the word added, before a closed entry or column restarts
   always_comb begin
     merged = current_q;
-    merged.fine_min = (partial_min_q < current_q.fine_min) ? partial_min_q : current_q.fine_min;
-    merged.fine_max = (partial_max_q > current_q.fine_max) ? partial_max_q : current_q.fine_max;
-    merged.fine_high = current_q.fine_high + 10'(current_q.fine_carry);
-    merged.fine_carry = fine_low_sum[12];
-    merged.fine_low = fine_low_sum[11:0];
-    merged.roll_min = (partial_min_q < current_q.roll_min) ? partial_min_q : current_q.roll_min;
-    merged.roll_max = (partial_max_q > current_q.roll_max) ? partial_max_q : current_q.roll_max;
-    merged.roll_high = roll_high_sum;
-    merged.roll_high_carry = {roll_middle_sum[14], |roll_middle_sum[14:13]};
-    merged.roll_middle = roll_middle_sum[12:0];
-    merged.roll_middle_carry = {roll_low_sum[15], |roll_low_sum[15:14]};
-    merged.roll_low = roll_low_sum[13:0];
+    merged.fine.min = (partial_min_q < current_q.fine.min) ? partial_min_q : current_q.fine.min;
+    merged.fine.max = (partial_max_q > current_q.fine.max) ? partial_max_q : current_q.fine.max;
+    merged.fine.high = current_q.fine.high + 10'(current_q.fine.carry);
+    merged.fine.carry = fine_low_sum[12];
+    merged.fine.low = fine_low_sum[11:0];
+    merged.roll.min = (partial_min_q < current_q.roll.min) ? partial_min_q : current_q.roll.min;
+    merged.roll.max = (partial_max_q > current_q.roll.max) ? partial_max_q : current_q.roll.max;
+    merged.roll.high = roll_high_sum;
+    merged.roll.high_carry = {roll_middle_sum[14], |roll_middle_sum[14:13]};
+    merged.roll.middle = roll_middle_sum[12:0];
+    merged.roll.middle_carry = {roll_low_sum[15], |roll_low_sum[15:14]};
+    merged.roll.low = roll_low_sum[13:0];
   end
 
   always_comb begin
     updated = merged;
 
     if (!fine_full) begin
-      updated.count[9:0] = current_q.count[9:0] + 1'b1;
+      updated.fine.count[9:0] = current_q.fine.count[9:0] + 1'b1;
     end
-    if (current_q.fine_last) begin
-      updated.count[20:10] = current_q.count[20:10] + 1'b1;
+    if (current_q.fine.last) begin
+      updated.fine.count[20:10] = current_q.fine.count[20:10] + 1'b1;
     end
-    updated.fine_last = !fine_full && (current_q.count[9:0] == 10'h3fe);
+    updated.fine.last = !fine_full && (current_q.fine.count[9:0] == 10'h3fe);
 
-    if (current_q.fine_last) begin
-      updated.fine_min = '1;
-      updated.fine_max = '0;
-      updated.fine_high = '0;
-      updated.fine_carry = '0;
-      updated.fine_low = '0;
+    if (current_q.fine.last) begin
+      updated.fine.min = '1;
+      updated.fine.max = '0;
+      updated.fine.high = '0;
+      updated.fine.carry = '0;
+      updated.fine.low = '0;
     end else if (fine_full) begin
-      updated.fine_min = current_q.fine_min;
-      updated.fine_max = current_q.fine_max;
-      updated.fine_high = current_q.fine_high;
-      updated.fine_carry = current_q.fine_carry;
-      updated.fine_low = current_q.fine_low;
+      updated.fine.min = current_q.fine.min;
+      updated.fine.max = current_q.fine.max;
+      updated.fine.high = current_q.fine.high;
+      updated.fine.carry = current_q.fine.carry;
+      updated.fine.low = current_q.fine.low;
     end
 
-    if (current_q.roll_last) begin
-      updated.roll_last = 1'b0;
-      updated.roll_count = '0;
-      updated.roll_column = current_q.roll_column + 1'b1;
-      updated.roll_min = '1;
-      updated.roll_max = '0;
-      updated.roll_high = '0;
-      updated.roll_high_carry = '0;
-      updated.roll_middle = '0;
-      updated.roll_middle_carry = '0;
-      updated.roll_low = '0;
+    if (current_q.roll.last) begin
+      updated.roll = ROLL_CLEARED;
+      updated.roll.column = current_q.roll.column + 1'b1;
     end else begin
-      updated.roll_last = current_q.roll_count == roll_before_last_q;
-      updated.roll_count = current_q.roll_count + 1'b1;
+      updated.roll.last = current_q.roll.count == roll_before_last_q;
+      updated.roll.count = current_q.roll.count + 1'b1;
     end
   end
 
   always_ff @(posedge clk_reduce or negedge rst_n) begin
     if (!rst_n) begin
-      channel_q <= {4{CLEARED}};
-      current_q <= CLEARED;
+      channel_q <= {4{FINE_CLEARED, ROLL_CLEARED}};
+      current_q <= {FINE_CLEARED, ROLL_CLEARED};
       word_count_gray <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (clear_q[2*c] || clear_q[2*c+1]) begin
-          channel_q[c] <= restart(channel_q[c], clear_q[2*c], clear_q[2*c+1]);
-        end else if (update_q[c]) begin
-          channel_q[c] <= updated;
-        end
-
-        if (clear_q[2*c]) begin
-          word_count_gray[c] <= '0;
-        end else if (update_q[c]) begin
-          word_count_gray[c] <= updated.count ^ (updated.count >> 1);
+        channel_q[c] <= {fine_write_q[c] ? (clear_q[2*c] ? FINE_CLEARED : updated.fine) : channel_q[c].fine,
+                         roll_write_q[c] ? (clear_q[2*c+1] ? ROLL_CLEARED : updated.roll) : channel_q[c].roll};
+        if (fine_write_q[c]) begin
+          word_count_gray[c] <= clear_q[2*c] ? 21'd0 : updated.fine.count ^ (updated.fine.count >> 1);
         end
       end
 
@@ -536,8 +515,8 @@ module rdd_acq_reducer (
   logic       middle_overflow;
 
   // a held carry has its upper bit set only with the lower one
-  assign middle_overflow = (&merged.roll_middle[12:1])
-                           && (merged.roll_middle[0] ? merged.roll_middle_carry[0] : merged.roll_middle_carry[1]);
+  assign middle_overflow = (&merged.roll.middle[12:1])
+                           && (merged.roll.middle[0] ? merged.roll.middle_carry[0] : merged.roll.middle_carry[1]);
 
   always_ff @(posedge clk_reduce or negedge rst_n) begin
     if (!rst_n) begin
@@ -546,20 +525,20 @@ module rdd_acq_reducer (
       closing_channel_q <= '0;
       closing_q <= '0;
     end else begin
-      closing_pyramid_q <= partial_valid_q && current_q.fine_last && !setup_start_q;
-      closing_roll_q <= partial_valid_q && current_q.roll_last && roll_sync && !setup_start_q;
+      closing_pyramid_q <= partial_valid_q && current_q.fine.last && !setup_start_q;
+      closing_roll_q <= partial_valid_q && current_q.roll.last && roll_sync && !setup_start_q;
       closing_channel_q <= partial_channel_q;
-      closing_q.index <= current_q.count[19:10];
-      closing_q.fine_min <= merged.fine_min;
-      closing_q.fine_max <= merged.fine_max;
-      closing_q.fine_high <= merged.fine_high;
-      closing_q.fine_carry <= merged.fine_carry;
-      closing_q.fine_low <= merged.fine_low[11:6];
-      closing_q.roll_column <= current_q.roll_column;
-      closing_q.roll_min <= merged.roll_min;
-      closing_q.roll_max <= merged.roll_max;
-      closing_q.roll_high <= merged.roll_high;
-      closing_q.roll_high_carry <= merged.roll_high_carry;
+      closing_q.index <= current_q.fine.count[19:10];
+      closing_q.fine_min <= merged.fine.min;
+      closing_q.fine_max <= merged.fine.max;
+      closing_q.fine_high <= merged.fine.high;
+      closing_q.fine_carry <= merged.fine.carry;
+      closing_q.fine_low <= merged.fine.low[11:6];
+      closing_q.roll_column <= current_q.roll.column;
+      closing_q.roll_min <= merged.roll.min;
+      closing_q.roll_max <= merged.roll.max;
+      closing_q.roll_high <= merged.roll.high;
+      closing_q.roll_high_carry <= merged.roll.high_carry;
       closing_q.roll_middle_overflow <= middle_overflow;
     end
   end
