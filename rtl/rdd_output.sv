@@ -52,13 +52,17 @@ module rdd_output #(
     end
   end
 
+  // The record registers load in every cycle and the valid bits say which hold a
+  // record, so the late rec_valid reaches only the roll select of lane 0. Lanes
+  // fill from 0 up, so lane 0 is valid whenever records are taken.
   always_ff @(posedge clk_output or negedge rst_fifo_core_n) begin
     if (!rst_fifo_core_n) begin
       stage_data_q <= '0;
-    end else if (rec_take) begin
+    end else begin
       stage_data_q <= rec_data;
-    end else if (roll_take) begin
-      stage_data_q[0] <= roll_data;
+      if (!(rec_ready && rec_valid[0])) begin
+        stage_data_q[0] <= roll_data;
+      end
     end
   end
 
@@ -89,21 +93,34 @@ module rdd_output #(
     .rd_data(fifo_data)
   );
 
-  // room flags count the records already in the stage and those taken this cycle
+  // room flags, worked out for every number of records that this cycle can take
+  // and then picked by the number taken
   logic [3:0] stage_count;
+  logic [3:0] valid_count;
   logic [3:0] taken_count;
-  logic [5:0] room_after;
+  logic [5:0] room_before;
+  logic       ready_next;
+  logic       room_one_next;
 
   always_comb begin
     stage_count = '0;
-    taken_count = '0;
+    valid_count = '0;
     for (int lane = 0; lane < B; lane++) begin
       stage_count = stage_count + 4'(stage_valid_q[lane]);
-      taken_count = taken_count + 4'(rec_take && rec_valid[lane]);
+      valid_count = valid_count + 4'(rec_valid[lane]);
     end
-    taken_count = taken_count + 4'(roll_take);
-    room_after = 6'(free) - 6'(stage_count) - 6'(taken_count);
+    room_before = 6'(free) - 6'(stage_count);
+    ready_next = 1'b0;
+    room_one_next = 1'b0;
+    for (int taken = 0; taken <= B; taken++) begin
+      if (taken_count == 4'(taken)) begin
+        ready_next = !room_before[5] && (room_before >= 6'(taken + B));
+        room_one_next = !room_before[5] && (room_before >= 6'(taken + 1));
+      end
+    end
   end
+
+  assign taken_count = rec_take ? valid_count : 4'(roll_take);
 
   always_ff @(posedge clk_core or negedge rst_fifo_core_n) begin
     if (!rst_fifo_core_n) begin
@@ -111,28 +128,35 @@ module rdd_output #(
       room_one_q <= 1'b0;
       out_pending <= 1'b0;
     end else begin
-      rec_ready <= !room_after[5] && (room_after >= 6'(B));
-      room_one_q <= !room_after[5] && (room_after != 0);
+      rec_ready <= ready_next;
+      room_one_q <= room_one_next;
       out_pending <= rec_take || roll_take || fifo_pending || (|stage_valid_q);
     end
   end
 
   assign out_room = rec_ready;
 
-  // roll overruns, cleared by any write of the register
+  // roll overruns, cleared by any write of the register, and counted a cycle after
+  // the drop
   logic       clear_seen_q;
+  logic       overrun_clear;
+  logic       drop_q;
   logic [1:0] overrun_hold_q;
+
+  assign overrun_clear = cfg_in_reset || (overrun_clear_toggle != clear_seen_q);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       roll_overruns <= '0;
       clear_seen_q <= 1'b0;
+      drop_q <= 1'b0;
       overrun_hold_q <= '0;
     end else begin
       clear_seen_q <= overrun_clear_toggle;
-      if (cfg_in_reset || (overrun_clear_toggle != clear_seen_q)) begin
+      drop_q <= roll_drop && !overrun_clear;
+      if (overrun_clear) begin
         roll_overruns <= '0;
-      end else if (roll_drop && (roll_overruns != 16'hffff)) begin
+      end else if (drop_q && (roll_overruns != 16'hffff)) begin
         roll_overruns <= roll_overruns + 1'b1;
       end
       overrun_hold_q <= {overrun_hold_q[0], roll_drop};
