@@ -355,9 +355,9 @@ module rdd_acq_reducer (
 
   // per-channel accumulation
   // Sums are kept in pieces with the carries between them held back a word, so
-  // that no long carry chain sits in the accumulation loop. A held carry is two
-  // bits of weight one. The roll product is 40 bits in pieces of 14, 13 and 13,
-  // the fine sum 22 bits in pieces of 12 and 10. The flags say that the next
+  // that no long carry chain sits in the accumulation loop. A held carry of the
+  // roll product is two bits of weight one. The roll product is 40 bits in pieces
+  // of 14, 13 and 13, the fine sum 22 bits in pieces of 6, 6 and 10. The flags say that the next
   // word of the channel closes a fine entry or a roll column.
   typedef struct packed {
     logic [20:0] count;
@@ -365,8 +365,10 @@ module rdd_acq_reducer (
     logic [7:0]  min;
     logic [7:0]  max;
     logic [9:0]  high;
-    logic        carry;
-    logic [11:0] low;
+    logic        high_carry;
+    logic [5:0]  middle;
+    logic        middle_carry;
+    logic [5:0]  low;
   } fine_state_t;
 
   typedef struct packed {
@@ -388,7 +390,7 @@ module rdd_acq_reducer (
   } channel_state_t;
 
   // count, flag, min, max and sum; flag, count, column, min, max and product
-  localparam fine_state_t FINE_CLEARED = {21'd0, 1'b0, 8'hff, 8'h00, 23'd0};
+  localparam fine_state_t FINE_CLEARED = {21'd0, 1'b0, 8'hff, 8'h00, 24'd0};
   localparam roll_state_t ROLL_CLEARED = {1'b0, 16'd0, 11'd0, 8'hff, 8'h00, 44'd0};
 
   channel_state_t [3:0] channel_q;
@@ -398,7 +400,8 @@ module rdd_acq_reducer (
   channel_state_t       updated;
 
   logic        fine_full;
-  logic [12:0] fine_low_sum;
+  logic [6:0]  fine_low_sum;
+  logic [6:0]  fine_middle_sum;
   logic [15:0] roll_low_sum;
   logic [14:0] roll_middle_sum;
   logic [12:0] roll_high_sum;
@@ -411,7 +414,8 @@ module rdd_acq_reducer (
   end
 
   assign fine_full = current_q.fine.count[20];
-  assign fine_low_sum = 13'(current_q.fine.low) + 13'(partial_sum_q);
+  assign fine_low_sum = 7'(current_q.fine.low) + 7'(partial_sum_q[5:0]);
+  assign fine_middle_sum = 7'(current_q.fine.middle) + 7'(partial_sum_q[11:6]) + 7'(current_q.fine.middle_carry);
   assign roll_low_sum = 16'(current_q.roll.low) + 16'(product_sum_q[13:0]) + 16'(product_carry_q[13:0]);
   assign roll_middle_sum = 15'(current_q.roll.middle) + 15'(product_sum_q[26:14]) + 15'(product_carry_q[26:14])
                            + 15'(current_q.roll.middle_carry[0]) + 15'(current_q.roll.middle_carry[1]);
@@ -423,9 +427,11 @@ module rdd_acq_reducer (
     merged = current_q;
     merged.fine.min = (partial_min_q < current_q.fine.min) ? partial_min_q : current_q.fine.min;
     merged.fine.max = (partial_max_q > current_q.fine.max) ? partial_max_q : current_q.fine.max;
-    merged.fine.high = current_q.fine.high + 10'(current_q.fine.carry);
-    merged.fine.carry = fine_low_sum[12];
-    merged.fine.low = fine_low_sum[11:0];
+    merged.fine.high = current_q.fine.high + 10'(current_q.fine.high_carry);
+    merged.fine.high_carry = fine_middle_sum[6];
+    merged.fine.middle = fine_middle_sum[5:0];
+    merged.fine.middle_carry = fine_low_sum[6];
+    merged.fine.low = fine_low_sum[5:0];
     merged.roll.min = (partial_min_q < current_q.roll.min) ? partial_min_q : current_q.roll.min;
     merged.roll.max = (partial_max_q > current_q.roll.max) ? partial_max_q : current_q.roll.max;
     merged.roll.high = roll_high_sum;
@@ -450,13 +456,17 @@ module rdd_acq_reducer (
       updated.fine.min = '1;
       updated.fine.max = '0;
       updated.fine.high = '0;
-      updated.fine.carry = '0;
+      updated.fine.high_carry = '0;
+      updated.fine.middle = '0;
+      updated.fine.middle_carry = '0;
       updated.fine.low = '0;
     end else if (fine_full) begin
       updated.fine.min = current_q.fine.min;
       updated.fine.max = current_q.fine.max;
       updated.fine.high = current_q.fine.high;
-      updated.fine.carry = current_q.fine.carry;
+      updated.fine.high_carry = current_q.fine.high_carry;
+      updated.fine.middle = current_q.fine.middle;
+      updated.fine.middle_carry = current_q.fine.middle_carry;
       updated.fine.low = current_q.fine.low;
     end
 
@@ -498,8 +508,9 @@ module rdd_acq_reducer (
     logic [7:0]  fine_min;
     logic [7:0]  fine_max;
     logic [9:0]  fine_high;
-    logic        fine_carry;
-    logic [5:0]  fine_low;
+    logic        fine_high_carry;
+    logic [5:0]  fine_middle;
+    logic        fine_middle_carry;
     logic [10:0] roll_column;
     logic [7:0]  roll_min;
     logic [7:0]  roll_max;
@@ -532,8 +543,9 @@ module rdd_acq_reducer (
       closing_q.fine_min <= merged.fine.min;
       closing_q.fine_max <= merged.fine.max;
       closing_q.fine_high <= merged.fine.high;
-      closing_q.fine_carry <= merged.fine.carry;
-      closing_q.fine_low <= merged.fine.low[11:6];
+      closing_q.fine_high_carry <= merged.fine.high_carry;
+      closing_q.fine_middle <= merged.fine.middle;
+      closing_q.fine_middle_carry <= merged.fine.middle_carry;
       closing_q.roll_column <= current_q.roll.column;
       closing_q.roll_min <= merged.roll.min;
       closing_q.roll_max <= merged.roll.max;
@@ -578,7 +590,8 @@ module rdd_acq_reducer (
       index_q <= closing_q.index;
       entry_min_q <= closing_q.fine_min;
       entry_max_q <= closing_q.fine_max;
-      entry_mean_q <= {closing_q.fine_high + 10'(closing_q.fine_carry), closing_q.fine_low};
+      entry_mean_q <= {closing_q.fine_high, closing_q.fine_middle} + 16'(closing_q.fine_middle_carry)
+                      + {9'd0, closing_q.fine_high_carry, 6'd0};
       entry_channel_q <= closing_channel_q;
       entry_column_q <= closing_q.roll_column;
       column_mean_q <= 8'(roll_top >> 5);
