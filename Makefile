@@ -187,6 +187,11 @@ signoff: $(RESULTS)/final.gds $(RESULTS)/final.odb views
 bench:
 	signoff run signoff/tipton_rdd.toml --only lock,design,bench -j 2 --out build/signoff/bench
 
+# The bench's error-injection and coverage runs, for CI.
+.PHONY: mutants
+mutants:
+	signoff run signoff/tipton_rdd.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/mutants
+
 early: $(RESULTS)/5_place.odb
 	signoff run signoff/tipton_rdd.toml --early $(RESULTS)/5_place.odb -j $(THREADS) --out build/signoff/early
 
@@ -217,7 +222,8 @@ model:
 	$(MAKE) -C model
 
 # Each step runs even when an earlier one failed, and prints its own result line.
-CI_STEPS := bench place early check-floorplan check-floorplan-fault
+CI_STEPS := mutants check-xprop check-xprop-fault check-latency check-latency-fault \
+  place early check-floorplan check-floorplan-fault check-outline check-outline-fault
 ci:
 	@failed=0; \
 	for step in $(CI_STEPS); do \
