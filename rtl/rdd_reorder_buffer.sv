@@ -17,51 +17,47 @@ module rdd_reorder_buffer (
   input  logic         word_take
 );
 
-  // response port register and its skid entry, ungated
-  logic         port_valid_q;
-  logic [5:0]   port_tag_q;
-  logic [127:0] port_data_q;
-  logic         skid_valid_q;
-  logic [5:0]   skid_tag_q;
-  logic [127:0] skid_data_q;
-  logic         port_pop;
-  logic         discard;
+  // response port registers, two in a ring, ungated; taking a word only moves the read pointer
+  logic [1:0][5:0]   ring_tag_q;
+  logic [1:0][127:0] ring_data_q;
+  logic              ring_write_q;
+  logic              ring_read_q;
+  logic [1:0]        ring_count_q;
+  logic [1:0]        ring_count_next;
+  logic              port_valid;
+  logic [5:0]        port_tag;
+  logic [127:0]      port_data;
+  logic              port_pop;
+  logic              discard;
 
   assign rd_rsp_fire = rd_rsp_valid && rd_rsp_ready;
   assign discard = !rdo_run;
+  assign port_valid = ring_count_q != 2'd0;
+  assign port_tag = ring_tag_q[ring_read_q];
+  assign port_data = ring_data_q[ring_read_q];
+  assign ring_count_next = ring_count_q + 2'(rd_rsp_fire) - 2'(port_pop);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      port_valid_q <= 1'b0;
-      port_tag_q <= '0;
-      port_data_q <= '0;
-      skid_valid_q <= 1'b0;
-      skid_tag_q <= '0;
-      skid_data_q <= '0;
+      ring_tag_q <= '0;
+      ring_data_q <= '0;
+      ring_write_q <= 1'b0;
+      ring_read_q <= 1'b0;
+      ring_count_q <= '0;
       rd_rsp_ready <= 1'b0;
     end else begin
-      if (!port_valid_q || port_pop) begin
-        port_valid_q <= skid_valid_q || rd_rsp_fire;
-        if (skid_valid_q) begin
-          port_tag_q <= skid_tag_q;
-          port_data_q <= skid_data_q;
-        end else if (rd_rsp_fire) begin
-          port_tag_q <= rd_rsp_tag;
-          port_data_q <= rd_rsp_data;
-        end
+      if (rd_rsp_fire) begin
+        ring_tag_q[ring_write_q] <= rd_rsp_tag;
+        ring_data_q[ring_write_q] <= rd_rsp_data;
+        ring_write_q <= !ring_write_q;
       end
-
-      if (rd_rsp_fire && port_valid_q && (skid_valid_q || !port_pop)) begin
-        skid_valid_q <= 1'b1;
-        skid_tag_q <= rd_rsp_tag;
-        skid_data_q <= rd_rsp_data;
-      end else if (port_pop) begin
-        skid_valid_q <= 1'b0;
+      if (port_pop) begin
+        ring_read_q <= !ring_read_q;
       end
+      ring_count_q <= ring_count_next;
 
       // ready stays high while one entry is free after this edge
-      rd_rsp_ready <= !(port_valid_q && skid_valid_q && !port_pop)
-                      && !(rd_rsp_fire && port_valid_q && !port_pop);
+      rd_rsp_ready <= ring_count_next != 2'd2;
     end
   end
 
@@ -71,8 +67,8 @@ module rdd_reorder_buffer (
   logic         capture_valid_q;
   logic [127:0] capture_data_q;
   logic         read_pending_q;
-  logic [5:0]   read_tag;
-  logic         port_is_head;
+  logic [5:0]   read_tag_q;
+  logic         port_is_head_q;
   logic         port_is_next;
   logic         capture_take;
   logic         read_moves;
@@ -80,19 +76,52 @@ module rdd_reorder_buffer (
   logic         write_go;
   logic [127:0] read_data;
 
-  assign read_tag = head_q + 6'(capture_valid_q) + 6'(read_pending_q);
-  assign port_is_head = port_valid_q && (port_tag_q == head_q);
-  assign port_is_next = port_valid_q && (port_tag_q == read_tag);
+  assign port_is_next = port_valid && (port_tag == read_tag_q);
 
-  assign word_valid = capture_valid_q || port_is_head;
-  assign word_data = capture_valid_q ? capture_data_q : port_data_q;
+  assign word_valid = capture_valid_q || port_is_head_q;
+  assign word_data = capture_valid_q ? capture_data_q : port_data;
   assign capture_take = word_take && capture_valid_q;
   assign read_moves = read_pending_q && (!capture_valid_q || capture_take);
 
   // a stored word next in order is read first; a response waits when it is next in order
-  assign read_go = zoom_en && !discard && stored_q[read_tag] && (!read_pending_q || read_moves);
-  assign write_go = zoom_en && !discard && port_valid_q && !port_is_head && !port_is_next && !read_go;
-  assign port_pop = port_valid_q && (discard || (zoom_en && ((word_take && !capture_valid_q) || write_go)));
+  assign read_go = zoom_en && !discard && stored_q[read_tag_q] && (!read_pending_q || read_moves);
+  assign write_go = zoom_en && !discard && port_valid && !port_is_head_q && !port_is_next && !read_go;
+  assign port_pop = port_valid && (discard || (zoom_en && ((word_take && !capture_valid_q) || write_go)));
+
+  // The port's tag after this edge is compared with the head after this edge, so the word's
+  // valid leaves a flop. The flop is ungated like the ring, and the head moves only on a zoom edge.
+  logic [5:0] head_next;
+  logic [5:0] head_after;
+  logic       capture_next;
+  logic       pending_next;
+  logic       port_next_valid;
+  logic [5:0] port_next_tag;
+
+  assign head_next = head_q + 6'(word_take);
+  assign capture_next = read_moves || (capture_valid_q && !capture_take);
+  assign pending_next = read_go || (read_pending_q && !read_moves);
+
+  always_comb begin
+    logic next_read;
+    next_read = ring_read_q ^ port_pop;
+    port_next_valid = ring_count_next != 2'd0;
+    port_next_tag = ring_tag_q[next_read];
+    if (rd_rsp_fire && (ring_write_q == next_read)) begin
+      port_next_tag = rd_rsp_tag;
+    end
+    head_after = head_q;
+    if (zoom_en) begin
+      head_after = rdo_start ? 6'd0 : head_next;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      port_is_head_q <= 1'b0;
+    end else begin
+      port_is_head_q <= port_next_valid && (port_next_tag == head_after);
+    end
+  end
 
   always_ff @(posedge clk_zoom or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,26 +130,27 @@ module rdd_reorder_buffer (
       capture_valid_q <= 1'b0;
       capture_data_q <= '0;
       read_pending_q <= 1'b0;
+      read_tag_q <= '0;
     end else if (rdo_start) begin
       head_q <= '0;
       stored_q <= '0;
       capture_valid_q <= 1'b0;
       read_pending_q <= 1'b0;
+      read_tag_q <= '0;
     end else begin
-      head_q <= head_q + 6'(word_take);
+      head_q <= head_next;
       if (write_go) begin
-        stored_q[port_tag_q] <= 1'b1;
+        stored_q[port_tag] <= 1'b1;
       end
       if (read_go) begin
-        stored_q[read_tag] <= 1'b0;
+        stored_q[read_tag_q] <= 1'b0;
       end
       if (read_moves) begin
-        capture_valid_q <= 1'b1;
         capture_data_q <= read_data;
-      end else if (capture_take) begin
-        capture_valid_q <= 1'b0;
       end
-      read_pending_q <= read_go || (read_pending_q && !read_moves);
+      capture_valid_q <= capture_next;
+      read_pending_q <= pending_next;
+      read_tag_q <= head_next + 6'(capture_next) + 6'(pending_next);
     end
   end
 
@@ -128,7 +158,7 @@ module rdd_reorder_buffer (
   logic [5:0] macro_addr;
   logic       macro_enable;
 
-  assign macro_addr = read_go ? read_tag : port_tag_q;
+  assign macro_addr = read_go ? read_tag_q : port_tag;
   assign macro_enable = read_go || write_go;
 
   rdd_sram_64x64 u_rob_lo (
@@ -137,7 +167,7 @@ module rdd_reorder_buffer (
     .wen(write_go),
     .ren(read_go),
     .addr(macro_addr),
-    .din(port_data_q[63:0]),
+    .din(port_data[63:0]),
     .dout(read_data[63:0])
   );
 
@@ -147,7 +177,7 @@ module rdd_reorder_buffer (
     .wen(write_go),
     .ren(read_go),
     .addr(macro_addr),
-    .din(port_data_q[127:64]),
+    .din(port_data[127:64]),
     .dout(read_data[127:64])
   );
 
