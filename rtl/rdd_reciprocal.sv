@@ -17,8 +17,16 @@ module rdd_reciprocal (
   logic [25:0] shifted;
   logic [25:0] difference;
 
+  // the trial subtraction selects its upper half by the borrow of the lower half
+  logic [13:0] lower_difference;
+  logic [12:0] upper_plain;
+  logic [12:0] upper_borrow;
+
   assign shifted = {remainder_q, 1'b1};
-  assign difference = shifted - {1'b0, divisor_q};
+  assign lower_difference = {1'b0, shifted[12:0]} - {1'b0, divisor_q[12:0]};
+  assign upper_plain = shifted[25:13] - {1'b0, divisor_q[24:13]};
+  assign upper_borrow = shifted[25:13] - {1'b0, divisor_q[24:13]} - 13'd1;
+  assign difference = {lower_difference[13] ? upper_borrow : upper_plain, lower_difference[12:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
