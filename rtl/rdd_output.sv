@@ -165,17 +165,40 @@ module rdd_output #(
 
   assign roll_overrun_event = |overrun_hold_q;
 
+  // A skid register beside the column port takes the FIFO's head while the port
+  // is held, so the FIFO read side pops on a registered ready and col_ready
+  // reaches only flops at the port. The skid belongs to the FIFO and is cleared
+  // with its read side.
+  logic        port_take;
+  logic        skid_valid_q;
+  logic [36:0] skid_data_q;
+
+  assign port_take = !col_valid || col_ready;
+  assign fifo_ready = !skid_valid_q;
+
+  always_ff @(posedge clk_pix or negedge rst_fifo_pix_n) begin
+    if (!rst_fifo_pix_n) begin
+      skid_valid_q <= 1'b0;
+      skid_data_q <= '0;
+    end else if (port_take) begin
+      skid_valid_q <= 1'b0;
+    end else if (fifo_valid && !skid_valid_q) begin
+      skid_valid_q <= 1'b1;
+      skid_data_q <= fifo_data;
+    end
+  end
+
   // column port, where a record already offered stays through a clk_core reset so
   // that the renderer never sees it withdrawn
-  assign fifo_ready = !col_valid || col_ready;
-
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
       col_valid <= 1'b0;
       col_data <= '0;
-    end else if (fifo_ready) begin
-      col_valid <= fifo_valid;
-      if (fifo_valid) begin
+    end else if (port_take) begin
+      col_valid <= skid_valid_q || fifo_valid;
+      if (skid_valid_q) begin
+        col_data <= skid_data_q;
+      end else if (fifo_valid) begin
         col_data <= fifo_data;
       end
     end
