@@ -317,6 +317,8 @@ module rdd_acq_reducer (
   logic [7:0]  clear_next;
   logic [3:0]  fine_write_q;
   logic [3:0]  roll_write_q;
+  logic [3:0]  fine_hold_q;
+  logic [3:0]  roll_hold_q;
   logic [3:0]  select_q;
   logic        forward_q;
 
@@ -334,6 +336,8 @@ module rdd_acq_reducer (
       product_carry_q <= '0;
       fine_write_q <= '0;
       roll_write_q <= '0;
+      fine_hold_q <= '1;
+      roll_hold_q <= '1;
       select_q <= 4'b0001;
       forward_q <= 1'b0;
     end else begin
@@ -347,6 +351,8 @@ module rdd_acq_reducer (
       for (int c = 0; c < 4; c++) begin
         fine_write_q[c] <= update[c] || clear_next[2*c];
         roll_write_q[c] <= update[c] || clear_next[2*c+1];
+        fine_hold_q[c] <= !(update[c] || clear_next[2*c]);
+        roll_hold_q[c] <= !(update[c] || clear_next[2*c+1]);
       end
       select_q <= 4'b0001 << tree_channel_q;
       forward_q <= word_valid_q && !setup_start_q && (word_channel_q == tree_channel_q);
@@ -393,7 +399,14 @@ module rdd_acq_reducer (
   localparam fine_state_t FINE_CLEARED = {21'd0, 1'b0, 8'hff, 8'h00, 24'd0};
   localparam roll_state_t ROLL_CLEARED = {1'b0, 16'd0, 11'd0, 8'hff, 8'h00, 44'd0};
 
+  // The sums of each half are written through the inverted copy of its write flop,
+  // which halves the load on each. The copy is kept inverted so that synthesis
+  // does not merge it back into the write flop.
+  localparam channel_state_t SUM_FIELDS = {{38'd0, 24'hffffff}, {44'd0, 44'hfffffffffff}};
+
   channel_state_t [3:0] channel_q;
+  channel_state_t [3:0] channel_write;
+  channel_state_t [3:0] channel_next;
   channel_state_t       current_q;
   channel_state_t       selected;
   channel_state_t       merged;
@@ -479,6 +492,14 @@ module rdd_acq_reducer (
     end
   end
 
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      channel_next[c] = {clear_q[2*c] ? FINE_CLEARED : updated.fine, clear_q[2*c+1] ? ROLL_CLEARED : updated.roll};
+      channel_write[c] = ({{$bits(fine_state_t){fine_write_q[c]}}, {$bits(roll_state_t){roll_write_q[c]}}} & ~SUM_FIELDS)
+                         | ({{$bits(fine_state_t){!fine_hold_q[c]}}, {$bits(roll_state_t){!roll_hold_q[c]}}} & SUM_FIELDS);
+    end
+  end
+
   always_ff @(posedge clk_reduce or negedge rst_n) begin
     if (!rst_n) begin
       channel_q <= {4{FINE_CLEARED, ROLL_CLEARED}};
@@ -486,9 +507,8 @@ module rdd_acq_reducer (
       word_count_gray <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        channel_q[c] <= {fine_write_q[c] ? (clear_q[2*c] ? FINE_CLEARED : updated.fine) : channel_q[c].fine,
-                         roll_write_q[c] ? (clear_q[2*c+1] ? ROLL_CLEARED : updated.roll) : channel_q[c].roll};
-        if (fine_write_q[c]) begin
+        channel_q[c] <= (channel_next[c] & channel_write[c]) | (channel_q[c] & ~channel_write[c]);
+        if (!fine_hold_q[c]) begin
           word_count_gray[c] <= clear_q[2*c] ? 21'd0 : updated.fine.count ^ (updated.fine.count >> 1);
         end
       end

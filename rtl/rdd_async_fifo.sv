@@ -71,7 +71,6 @@ module rdd_async_fifo #(
   always_comb begin
     write_count = '0;
     for (int lane = 0; lane < WRITES; lane++) begin
-      write_lane[lane] = wr_valid[lane] && (!DROP_WHEN_FULL || (PTR_BITS'(lane) < wr_free));
       write_count = write_count + PTR_BITS'(write_lane[lane]);
     end
   end
@@ -112,14 +111,46 @@ module rdd_async_fifo #(
   logic [DEPTH-1:0]            entry_write;
   logic [DEPTH-1:0][WIDTH-1:0] entry_data;
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      entry_write[i] = 1'b0;
-      for (int lane = 0; lane < WRITES; lane++) begin
-        entry_write[i] = entry_write[i] || (slot_q[(i + DEPTH - lane) % DEPTH] && write_lane[lane]);
+  generate
+    if (WRITES == 1) begin : g_open_slot
+      // A single writer stores into the open slot in every cycle, valid or not, so
+      // wr_valid reaches only the pointers. The slot is open only while the FIFO has
+      // room, judged a cycle early from the synchronized read pointer, so the unread
+      // head is never overwritten and a write to a full FIFO is dropped.
+      logic [DEPTH-1:0]    open_q;
+      logic [PTR_BITS-1:0] used;
+      logic                room;
+      logic                room_next;
+
+      assign used = wr_ptr_q - rd_ptr_seen;
+      assign room = open_q != '0;
+      assign room_next = write_lane[0] ? (used < PTR_BITS'(DEPTH - 1)) : (used < PTR_BITS'(DEPTH));
+
+      always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+          open_q <= DEPTH'(1);
+        end else begin
+          open_q <= slot_next & {DEPTH{room_next}};
+        end
+      end
+
+      assign write_lane[0] = wr_valid[0] && (room || !DROP_WHEN_FULL);
+      assign entry_write = open_q;
+    end else begin : g_slot_strobe
+      for (genvar lane = 0; lane < WRITES; lane++) begin : g_lane
+        assign write_lane[lane] = wr_valid[lane] && (!DROP_WHEN_FULL || (PTR_BITS'(lane) < wr_free));
+      end
+
+      always_comb begin
+        for (int i = 0; i < DEPTH; i++) begin
+          entry_write[i] = 1'b0;
+          for (int lane = 0; lane < WRITES; lane++) begin
+            entry_write[i] = entry_write[i] || (slot_q[(i + DEPTH - lane) % DEPTH] && write_lane[lane]);
+          end
+        end
       end
     end
-  end
+  endgenerate
 
   generate
     if (DEPTH % WRITES == 0) begin : g_banked
@@ -170,18 +201,33 @@ module rdd_async_fifo #(
     .q(pub_gray_sync)
   );
 
+  // the read position is held one-hot for the data select
+  logic [DEPTH-1:0] rd_slot_q;
+  logic             rd_take;
+
   assign rd_valid = !empty_q;
-  assign rd_data = store_q[rd_ptr_q[ADDR_BITS-1:0]];
-  assign rd_ptr_next = rd_ptr_q + PTR_BITS'(rd_valid && rd_ready);
+  assign rd_take = rd_valid && rd_ready;
+  assign rd_ptr_next = rd_ptr_q + PTR_BITS'(rd_take);
   assign rd_gray_next = to_gray(rd_ptr_next);
+
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_data = rd_data | (store_q[i] & {WIDTH{rd_slot_q[i]}});
+    end
+  end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_ptr_q <= '0;
+      rd_slot_q <= DEPTH'(1);
       rd_gray_q <= '0;
       empty_q <= 1'b1;
     end else begin
       rd_ptr_q <= rd_ptr_next;
+      if (rd_take) begin
+        rd_slot_q <= {rd_slot_q[DEPTH-2:0], rd_slot_q[DEPTH-1]};
+      end
       rd_gray_q <= rd_gray_next;
       empty_q <= rd_gray_next == pub_gray_sync;
     end
