@@ -436,8 +436,9 @@ Reserved bits read 0 and ignore writes. The ID value is given for the default
      - REFUSED. The last GO was refused. An accepted GO clears it.
    * - ROLL_OVERRUNS
      - 15:0
-     - Roll entries dropped for want of room, saturating at 65,535. Any write
-       clears it, whatever its data and strobes.
+     - Roll entries dropped for want of room, saturating at 65,535. A drop is
+       counted one clk_core cycle after it. Any write clears it, whatever its
+       data and strobes.
    * - WORD_COUNT_c
      - 20:0
      - Published words of channel c, 0 to 2^20.

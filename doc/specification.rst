@@ -64,7 +64,7 @@ Units and data flow
        port register and pyramid landing queue ungated
    * - reorder buffer
      - ``rdd_reorder_buffer`` with two ``rdd_sram_64x64``
-     - response port register and skid entry ungated, order state and read
+     - response registers ungated, order state and read
        capture behind ZOOM, macros on the ungated trunk
    * - column reducer
      - ``rdd_column_reducer``
@@ -157,13 +157,24 @@ Acquisition
 
 The reducer registers every tap word in its port register and passes it
 through a lane tree (16 lanes to 4, then 4 to 1) that forms the word's min, max
-and 12-bit sum. The next two stages multiply the word sum by Rr, two bits of the
-sum at a time with 3Rr prepared at the start, so that each roll column
-accumulates its product word by word. The channel's state (word count, fine
-min, max and sum, roll count, column, min, max and product) is then updated, and
-an entry register holds a completed fine entry, a completed roll entry or both.
-The state of the next word's channel is selected a cycle ahead, so no channel
-multiplexer sits in the accumulation loop.
+and 12-bit sum. The second tree stage also registers the sum's six base-4
+digits as one-hot selects of Rr, 2Rr and 3Rr, with 3Rr prepared at the start.
+One multiply stage then forms the word's roll product as a sum and a carry
+vector, so that each roll column accumulates its product word by word. The
+channel's state (word count, fine min, max and sum, roll count, column, min,
+max and product) is updated in the next cycle, and two entry stages follow. The
+closing stage holds a completed fine entry, a completed roll column or both,
+and the entry register adds in the carries still held and forms the means.
+
+The state of the next word's channel is selected a cycle ahead by one-hot
+flops, so no channel multiplexer sits in the accumulation loop. The fine and
+roll halves of each channel state have their own write flops, which also carry
+the setup clears. Sums are kept in pieces, and the carry out of each piece is
+held and added one word later, so the loop holds no long carry chain. The fine
+sum is kept in pieces of 6, 6 and 10 bits. The roll product is kept in pieces
+of 14, 13 and 13 bits with a held carry of two bits between pieces. The middle
+carry of the roll product is resolved when the column closes, so the closing
+stage holds one overflow bit for it.
 
 The roll product is 40 bits wide and the roll mean is its bits 39:32. The sum
 of the per-word products equals S Rr, so the result is exactly (S * Rr) >> 32.
@@ -183,9 +194,14 @@ Bits     Field           Meaning
 =======  ==============  ==================================================
 
 The channel of a fine entry is taken from bits 36:35, which the reducer fills
-for either kind. The write side of the entry FIFO drops a word that finds the
-FIFO full. At the allowed rates the FIFO never fills (see `Roll mode`_), and no
-test forces it. Words are counted and reduced only while the reducer is in its
+for either kind. The entry FIFO (``rdd_async_fifo`` with ``DROP_WHEN_FULL`` at
+1) stores the entry register into its open slot in every clk_acq cycle, valid
+or not, and the slot register opens only while the FIFO has room. Room is judged
+a cycle early from the synchronized read pointer, so the decision to drop lags
+the read side by one more clk_acq cycle than the pointer synchronizer alone. A
+word that finds the slot closed is dropped, and the unread head is never
+overwritten. At the allowed rates the FIFO never fills (see `Roll mode`_), and
+no test forces it. Words are counted and reduced only while the reducer is in its
 RUN state (see `Modes`_).
 
 Pyramid
@@ -256,15 +272,21 @@ Writing and publishing
 The writer pops the entry FIFO in every cycle that PYRAMID is open and writes
 a fine entry to its min/max and mean macros in one cycle. It accumulates the
 min, max and mean sum of each channel's level-1 and level-2 blocks in flops, and
-writes a coarse block only when it is complete. The coarse macros take one
-write a cycle, so a level-2 block that completes with a level-1 block is written
-in the next cycle. A write always wins its macro and a read of that macro waits.
+writes a coarse block only when it is complete. The entry's channel selects its
+level accumulators into held copies, and the entry merges with them one cycle
+later, so the write request of a coarse block is registered one clk_core cycle
+after the fine write of the entry that completes it. Entries of one channel are
+at least 1,024 clk_acq cycles apart, so a held copy is never stale. The coarse
+macros take one write a cycle, so a level-2 block that completes with a level-1
+block is written in the next cycle. A write always wins its macro and a read of that macro waits.
 
 A block is published, that is counted in its channel's published count, only
 after its last write has been performed, so a read can never return a block
 that is partly written. A write request registered at edge t is loaded into the
 bank's address and enable flops at t+1 and performed by the macro at t+2, and
-the count rises at t+2.
+the count rises at t+2. This holds for fine and coarse writes alike, so a coarse
+block is published one cycle later, relative to its last fine entry, than a
+fine block.
 
 The published word count of each channel is its clk_acq word count after the
 Gray crossing. It reads 0 until the writer is running after a start.
@@ -366,13 +388,18 @@ Readout start
 
 A GO is accepted at a clk_core edge where the readout is idle and nothing
 refuses it. The readout then enters its starting state, in which the ZOOM gate
-is open whatever the output FIFO holds. The first ZOOM edge takes the snapshot
-and starts two serial dividers (``rdd_reciprocal``), one for n = floor(step)
-and one for n = floor(step) + 1. Each gives R(n) = ceil(2^32 / n) and
-ceil(2^16 / n) after 34 cycles. Meanwhile the mapper forms the multiples 1 to
-B of the step, selects the level of each of the two widths and loads both
-walkers. The readout runs once both dividers are ready, and its first raw
-request leaves about 38 clk_core cycles after acceptance.
+is open whatever the output FIFO holds. Single-cycle copies of the start,
+registered at acceptance, keep the snapshot and divider loads off the start net
+that every ZOOM module uses. The first ZOOM edge takes the snapshot, and the
+next starts two serial dividers (``rdd_reciprocal``) from it, one for
+n = floor(step) and one for n = floor(step) + 1. Each gives R(n) =
+ceil(2^32 / n) and ceil(2^16 / n) 36 cycles after its start. A divider takes
+one quotient bit a cycle for 32 cycles, adds the final increment over three
+cycles of eleven bits each, and forms ceil(2^16 / n) in the last. Meanwhile the
+mapper forms the multiples 1 to B of the step, selects the level of each of the
+two widths and loads both walkers. The readout runs once both dividers are
+ready, and its first raw request leaves about 41 clk_core cycles after
+acceptance.
 
 Column walkers and items
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,14 +410,19 @@ issues one raw read for each new word and skips pyramid passes, and it may run
 up to 64 words ahead of the item walker. The item walker builds the items for
 the column reducer and issues the pyramid reads.
 
-A walker holds the next sample to cover (25 bits) and the 28.16 end positions
-of the open column and the next B columns. In each pass it compares those ends
-with the end of the current word and with the snapshot, and emits either a raw
-pass over the current word or one pyramid block. While the ends are compared, B
-adders of 44 bits form the next B ends from the precomputed step multiples, and
-the ends are then shifted by the number of columns closed. A word with k column
-ends takes max(1, ceil(k/B)) passes, and later passes of a word reuse the word
-already taken.
+Each walker has a generator that computes the column ends B at a time in a
+feed-forward pipeline. Its accumulator is split into halves, with the upper half
+a step behind, and the batch sums add the step multiples in lower and upper
+halves. Each end is then reduced to a 10-bit set of flags: deliverable, the low
+four bits of its last sample, wide column, and its distance in words from the
+previous end. The walker takes those flags from a window of 3B ends, slot 0
+ending the open column, so its own loop holds flags, a gap counter and
+multiplexers, and no adder or wide compare. In each pass it emits either a raw
+pass over the current word or one pyramid block, and shifts the window by the
+number of columns closed. A word with k column ends takes max(1, ceil(k/B))
+passes, and later passes of a word reuse the word already taken. Each walker
+ends in a two-pass ring, so the hub's ready and the pyramid port's ready only
+move its read pointer.
 
 Each pass is an item of 36 bits at B = 4, held in a 5-entry item queue behind
 ZOOM.
@@ -420,16 +452,18 @@ next tag. Tags are issued in order 0, 1, ..., 63, 0, ..., and a tag is issued
 again only after its response has been accepted and its word consumed, so at
 most 64 reads are outstanding. The hub may answer in any order.
 
-Responses enter the ungated response port register. A skid entry beside it takes
-one more response, so that ``rd_rsp_ready`` comes from a flop and the port still
-takes one response a cycle. The response whose tag is the oldest outstanding
-goes from the port register to the column reducer. A response whose tag follows
-a word already read back from the macros waits in the port register. Any other
+Responses enter two ungated response registers kept as a ring, so that
+``rd_rsp_ready`` comes from a flop and the port still takes one response a
+cycle. The registers load only from the port, and taking a word only moves the
+ring's read pointer. A registered flag compares the port's next tag with the
+next head tag in advance, and the read tag of the macros is registered too. The
+response whose tag is the oldest outstanding goes from the ring to the column
+reducer. A response whose tag follows a word already read back from the macros
+waits in the ring. Any other
 response is written to the macro pair at its tag and read back in turn. A
 single-port macro pair can't take a write and a read in one cycle, so each
 response that returns out of order can cost one cycle. ``rd_rsp_ready`` is low
-only while the logic behind it is in reset or the port register and the skid
-entry are both full.
+only while the logic behind it is in reset or both response registers are full.
 
 Pyramid reads
 ~~~~~~~~~~~~~
@@ -447,21 +481,27 @@ Column reduction and records
 
 The column reducer takes one item a cycle. A raw pass carries its lane masks,
 and one pass resolves up to B column ends with a segmented min, max and sum over
-the 16 lanes. The second reduction stage selects each segment's result at its
-last lane, and the third scales a pyramid entry's mean to a sum. Pyramid entries
+the 16 lanes. The first reduction stage scans spans of one and two lanes. The
+second scans spans of four and selects each segment's result at its last lane.
+The third finishes spans of eight for the selected segments, every lane from 8
+up pairing with lane 7, and scales a pyramid entry's mean to a sum. The column
+merge keeps the open sum in halves of sixteen bits, and the carry out of the
+lower half joins the upper half one merge later. A readout starts with an empty
+column by masking the accumulators with one flag. Pyramid entries
 join a column as their min, max and scaled mean. A column record is
 ``{channel[1:0], column[10:0], mean[7:0], max[7:0], min[7:0]}`` with channel in
 bits 36:35 and min in bits 7:0. Every record of one pass is written into the
 output FIFO storage in the same cycle, lowest column first.
 
 The first column of a pass, which may have started in earlier items, takes its
-mean from the full product S * R(n). The first multiply stage forms
-(S[15:0] * R) >> 16 and S[31:16] * R[23:0], and the second adds them and takes
-bits 23:16 of the sum, which are bits 39:32 of S * R. The upper bits can be
-dropped because the mean is below 256. Every further column of a
-pass lies inside one word and holds at most 15 samples. Its mean is
-(S * ceil(2^16 / n)) >> 16 in a small multiplier, which equals floor(S/n) for
-n of 15 or less, as does (S * R(n)) >> 32.
+mean from the full product S * R(n). The first multiply stage reduces the
+partial products of S * R(n), with the pending carry of the merge as one more
+row, to two carry-save rows of bits 39:0, and the second adds them and takes
+bits 39:32. The upper bits can be dropped because the mean is below 256. Every
+further column of a pass lies inside one word and holds at most 15 samples. Its
+mean is (S * ceil(2^16 / n)) >> 16, formed as twelve carry-save rows in the
+merge stage and a short add in the first multiply stage. It equals floor(S/n)
+for n of 15 or less, as does (S * R(n)) >> 32.
 
 End, abort and status
 ~~~~~~~~~~~~~~~~~~~~~
@@ -492,8 +532,9 @@ column field is the channel's roll-column number modulo 2,048.
 
 A roll entry is sent only if roll mode, as seen in clk_acq, is 1 when its column
 completes. On clk_core it passes the writer only while the writer is running,
-and it goes to the output FIFO when CTRL.ROLL is 1 and the FIFO has room. With CTRL.ROLL 1 and no room it is dropped, ROLL_OVERRUNS counts
-it (saturating at 65,535) and the ROLL_OVERRUN event is set. With CTRL.ROLL 0 it
+and it goes to the output FIFO when CTRL.ROLL is 1 and the FIFO has room. With
+CTRL.ROLL 1 and no room it is dropped, ROLL_OVERRUNS counts it one clk_core
+cycle after the drop (saturating at 65,535) and the ROLL_OVERRUN event is set. With CTRL.ROLL 0 it
 is dropped silently. Around a change of CTRL.ROLL an entry already in flight may
 be delivered or dropped.
 
@@ -518,11 +559,13 @@ A start is a write that sets CTRL.RUN from 0 to 1. It aborts any readout and
 runs two sequences, one in each acquisition domain.
 
 * In clk_acq, the synchronized RUN moves the reducer from IDLE to SETUP, with
-  the ACQ gate open. SETUP lasts 32 clk_acq cycles. Its first cycle takes
-  ROLL_WIDTH and clears every channel's counts and accumulators. The next 29
-  cycles compute Rr = ceil(2^28 / W) with a serial divider, and the last forms
-  3Rr. The reducer then enters RUN, takes words from the next cycle, and raises
-  its ready flag.
+  the ACQ gate open. SETUP lasts 32 clk_acq cycles, and its steps are decoded
+  into flops from the next state. Its first cycle takes ROLL_WIDTH. Over the
+  next 8 cycles the channel states are cleared, the fine half and then the roll
+  half of each channel, one half a cycle. Cycles 2 to 30 compute
+  Rr = ceil(2^28 / W) with a serial divider, cycle 31 forms 3Rr, and the last
+  cycle leads into RUN. The reducer then takes words from the next cycle and
+  raises its ready flag.
 * In clk_core, the pyramid writer clears its published counts and
   accumulators, then waits until the synchronized ready flag of clk_acq has
   been low and then high, and enters its running state.
@@ -556,11 +599,11 @@ contention. The budget is 14 clk_core cycles.
 =========  ================================================  ========
 Edge       Stage (register loaded at this edge)              Region
 =========  ================================================  ========
-t0         response port register (accept)                   ungated
+t0         response register (accept)                        ungated
 t0+1       bypass select with lane masks                     ZOOM
-t0+2       reduction 1                                       ZOOM
-t0+3       reduction 2                                       ZOOM
-t0+4       reduction 3                                       ZOOM
+t0+2       reduction 1, spans of one and two                 ZOOM
+t0+3       reduction 2, spans of four and segment select     ZOOM
+t0+4       reduction 3, spans of eight and mean scaling      ZOOM
 t0+5       column merge                                      ZOOM
 t0+6       multiply 1                                        ZOOM
 t0+7       multiply 2                                        ZOOM
@@ -577,10 +620,20 @@ every setting from 4 to 8 meets it. A record is offered to the output stage only
 while the output FIFO has room for a full pass, so the record stage never waits
 on it while the ZOOM gate is open.
 
-The output FIFO takes up to B records a cycle into its storage, but the Gray
-write pointer sent to clk_pix advances by at most one a clk_core cycle and trails
-the storage pointer, so it stays a valid Gray crossing. Its write side reports
-room for a full pass with a registered flag.
+The output FIFO (``DROP_WHEN_FULL`` at 0) takes up to B records a cycle into its
+storage, but the Gray write pointer sent to clk_pix advances by at most one a
+clk_core cycle and trails the storage pointer, so it stays a valid Gray
+crossing. Its write position is also held one-hot for the storage enables,
+which take no free-space check because the record stage never offers more
+records than the FIFO has room for. Its write side reports room for a full pass
+with a registered flag, worked out for every number of records that a cycle can
+take and then picked by the number taken. The read position of either FIFO is
+held one-hot for the data select.
+
+On clk_pix, a skid register beside the column port takes the FIFO's head while
+the port is held, so the FIFO read side pops on a registered ready and
+``col_ready`` reaches only the flops at the port. The skid register is cleared
+with the FIFO's read side. Records stay in order at one per clk_pix cycle.
 
 The reducer sustains one raw word or one pyramid entry a core cycle while the hub
 answers in order, nothing is written to the pyramid, and columns are at least two
@@ -607,7 +660,8 @@ Instance              Clock     Reset port  Clears
 ``u_reset_acq``       clk_acq   rst_acq_n   acquisition reducer, entry FIFO write side
 ``u_reset_core_acq``  clk_acq   rst_core_n  entry FIFO write side
 ``u_reset_pix``       clk_pix   rst_pix_n   column port register, output FIFO read side
-``u_reset_core_pix``  clk_pix   rst_core_n  output FIFO read side
+                                            and skid register
+``u_reset_core_pix``  clk_pix   rst_core_n  output FIFO read side and skid register
 ``u_reset_cfg``       clk_cfg   rst_cfg_n   registers
 ====================  ========  ==========  ===============================================
 
@@ -808,7 +862,7 @@ by the source region's enable, so a stopped stage never repeats a transfer.
 Ungated flops are the command and enable sources, synchronizers, reset
 synchronizers, the pyramid bank's shared address and enable flops, FIFO
 pointers, and the registers that must capture while a region is stopped: the
-request and response port registers with the skid entry, the pyramid landing
+request port register and the response registers, the pyramid landing
 queue and the output stage's valid bits. At least 85% of the
 clk_core flops and of the clk_acq flops must be behind a gate.
 
@@ -916,9 +970,11 @@ Macro                      Count  LEF size (um)      Area (um2)
 total                      8                         865,418
 =========================  =====  =================  ============
 
-The standard-cell area comes from the first synthesis of the full design at
-``BOUNDARIES_PER_WORD`` = 4, with ABC's buffers removed. The figures below are
-from that trial netlist. The outline derived from them is fixed at RTL freeze.
+The floorplan script derives the outline from the netlist's standard-cell area,
+with ABC's buffers removed, and the outline is fixed at RTL freeze. The
+derivation below uses the first trial netlist at ``BOUNDARIES_PER_WORD`` = 4.
+The netlist of commit 21904bb gives a core of 2,729.28 x 1,364.58 um at 52.12%
+by the same steps (see `Size`_).
 
 =====================================  ============  ======================================
 Item                                   Area (um2)    Source
@@ -956,7 +1012,7 @@ south-east                    output stage at the column pins
 west edge, below the bank     registers, resets, test ports
 ============================  ====================================================================
 
-The macro positions of the trial floorplan, in die coordinates, are these.
+The macro positions of the first trial floorplan, in die coordinates, are these.
 
 =========================  ======  ==================================
 Macro                      Orient  Lower left to upper right (um)
@@ -1057,7 +1113,7 @@ Chain  Clock     Flops  Length (mm)  Shift check
 7      clk_pix   62     6.7          pass
 =====  ========  =====  ===========  ===========
 
-The figures are those of the current placement, 8,412 scan flops in all. The
+The figures are those of a netlist with 8,412 scan flops in all. The
 length is the Manhattan distance from ``scan_in`` to ``scan_out`` through every
 flop of the chain.
 
@@ -1097,27 +1153,36 @@ then fail on chain 2 alone. A run takes about 75 s, most of it compilation.
 Size
 ----
 
-The first synthesis of the full design at ``BOUNDARIES_PER_WORD`` = 4 gives
-58,761 instances at the floorplan, after ABC's buffers are removed, against the
-requirements' target of about 31,000 as placed. The target is missed, and the
-clock tree, hold repair and placement buffering will add to the count.
+The netlist at ``BOUNDARIES_PER_WORD`` = 4 (commit 21904bb, placed for the
+third time) has 63,524 instances at the floorplan, after ABC's buffers are
+removed, against the requirements' target of about 31,000 as placed. The target
+is missed, and the clock tree, hold repair and placement buffering will add to
+the count. The first trial netlist, from which the floorplan was first derived,
+is given for comparison.
 
-===================================  ====================  =====================
-Item                                 Planned               Trial netlist
-===================================  ====================  =====================
-instances                            about 31,000, placed  58,761, at floorplan
-flops                                                      8,319
-standard cells after scan (um2)      about 600,000         984,040
-core (um)                            2,374 x 1,187         2,668.80 x 1,334.34
-===================================  ====================  =====================
+===================================  ====================  ====================  =====================
+Item                                 Planned               First trial netlist   Netlist of 21904bb
+===================================  ====================  ====================  =====================
+instances at the floorplan           about 31,000, placed  58,761                63,524
+flops                                                      8,319                 9,423
+standard cells (um2)                                       859,899               935,639
+scan replacement (um2)                                     120,752               136,777
+cells, scan and port buffers (um2)   about 600,000         984,040               1,075,805
+core (um)                            2,374 x 1,187         2,668.80 x 1,334.34   2,729.28 x 1,364.58
+utilization at the floorplan         52%                   51.94%                52.12%
+===================================  ====================  ====================  =====================
+
+The outline is computed from the netlist at 52% until RTL freeze, when it is
+fixed.
 
 The block keeps its wide data in flops. The 16-lane datapaths carry 128-bit
-words through the acquisition port register and lane tree, the response port
-register, skid entry and read capture, and the reducer's word register and two
+words through the acquisition port register and lane tree, the two response
+registers and read capture, and the reducer's word register and two
 reduction stages with a min, max and sum for every lane. The column mean needs a
 32 x 33 multiplier, split over two stages. Each of the two column walkers holds
-B + 1 column ends of 44 bits and B adders of 44 bits. The 8,319 flops take
-49 um2 each, 408,000 um2 before scan replacement adds 14.5 um2 to each.
+an end generator with its batch adders and a window of 3B flagged ends. The
+9,423 flops take 49 um2 each, 462,000 um2 before scan replacement adds 14.5 um2
+to each.
 
 A smaller ``BOUNDARIES_PER_WORD`` would shrink the segment selects, the small
 multipliers and the walkers, but 4 is the smallest setting that keeps the
@@ -1132,12 +1197,14 @@ Item                                       Value              Derivation
 entry FIFO depth                           8                  at most 62.5 M entries/s against
                                                               117.5 M pops/s, plus about 3 core
                                                               cycles of pointer synchronization
+                                                              and 1 clk_acq cycle of the open
+                                                              slot
 output FIFO depth                          16                 room flag for one pass of up to 8
 item queue                                 5                  behind ZOOM, one pass each
 pyramid entry queue                        5                  one entry a cycle with 3 reads in
                                                               flight and 2 queued
 pyramid landing queue                      3                  reads in flight when ZOOM stops
-response port register and skid entry      2 words            registered ``rd_rsp_ready`` at one
+response registers                         2 words            registered ``rd_rsp_ready`` at one
                                                               response a cycle
 tags                                       64                 6-bit tag, one reorder word each
 input logic after ``rd_req_ready``         4.85 ns            8.51 - 3.4 - 0.26
