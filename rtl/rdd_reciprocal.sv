@@ -37,7 +37,6 @@ module rdd_reciprocal (
       carry_q <= 1'b0;
       ready <= 1'b0;
       reciprocal <= '0;
-      reciprocal_small <= '0;
     end else if (start) begin
       divisor_q <= divisor;
       remainder_q <= '0;
@@ -63,11 +62,18 @@ module rdd_reciprocal (
       end else if (count_q == 6'd34) begin
         reciprocal[32:22] <= reciprocal[32:22] + 11'(carry_q);
       end else begin
-        // ceil(2^16 / n) equals ceil(ceil(2^32 / n) / 2^16)
-        reciprocal_small <= reciprocal[32:16] + 17'(reciprocal[15:0] != 16'd0);
         busy_q <= 1'b0;
         ready <= 1'b1;
       end
+    end
+  end
+
+  // ceil(2^16 / n) equals ceil(ceil(2^32 / n) / 2^16)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reciprocal_small <= '0;
+    end else if (busy_q && (count_q == 6'd35)) begin
+      reciprocal_small <= reciprocal[32:16] + 17'(reciprocal[15:0] != 16'd0);
     end
   end
 
