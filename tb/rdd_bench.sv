@@ -608,6 +608,7 @@ class rdd_bench;
   // roll entries against a stalled renderer, then the pyramid
 
   task automatic test_roll_overrun();
+    int long_widths[2] = '{1026, 16384};
     int delivered;
     int total;
     logic [31:0] overruns;
@@ -647,6 +648,20 @@ class rdd_bench;
     readout(make_command(0, 0.0, 16384.0, 4));
     readout(make_command(0, 1000.0, 20000.0, 3));
     readout(make_command(3, 8.0, 1000.0, 100));
+
+    // long roll columns of high samples, the widths taking bit 10 of W - 2 and a
+    // reciprocal of a single bit, so every carry of the roll product counts
+    sink_mode = READY_HIGH;
+    set_channels(0, 0, 0, 1);
+    foreach (long_widths[index]) begin
+      roll_state = ROLL_REQUIRED;
+      start_acquisition(1, long_widths[index]);
+      acquire(2 * long_widths[index] + 8, 0);
+      wait_ns(2000.0);
+      roll_state = ROLL_NONE;
+      check_roll_complete();
+      stop_acquisition();
+    end
   endtask
 
   // readouts of a record that is still filling
@@ -799,6 +814,19 @@ class rdd_bench;
     readout(make_command(0, 0.5, 1.0, 1000));
     readout(make_command(2, 3.0, 1.5, 2048));
     readout(make_command(2, 1.0, 3.0625, 2048));
+
+    // segments inside a word from high samples, wide widths 2 to 16
+    start_acquisition(0, 2);
+    set_channels(0, 0, 0, 1);
+    acquire(600, 0);
+    stop_acquisition();
+    hub_in_order(3);
+    readout(make_command(3, 0.75, 1.5, 1000));
+    readout(make_command(3, 0.5, 4.5, 300));
+    readout(make_command(3, 2.25, 6.25, 300));
+    readout(make_command(3, 1.0, 9.5, 300));
+    readout(make_command(3, 0.0, 12.75, 300));
+    readout(make_command(3, 3.5, 15.5, 200));
   endtask
 
   // each reset alone in mid-traffic
