@@ -51,6 +51,35 @@ module rdd_column_reducer #(
     return (left > right) ? left : right;
   endfunction
 
+  // the same for a segment inside one word: twelve rows of its sum times the short reciprocal
+  function automatic logic [47:0] small_product_rows(input logic [11:0] sum, input logic [16:0] recip);
+    logic [17:0][23:0] row;
+    logic [23:0] sum_bits;
+    logic [23:0] carry_bits;
+    int count;
+    int next;
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      row[bit_index] = sum[bit_index] ? (24'(recip) << bit_index) : 24'd0;
+    end
+    count = 12;
+    while (count > 2) begin
+      next = 0;
+      for (int group = 0; group + 2 < count; group += 3) begin
+        sum_bits = row[group] ^ row[group+1] ^ row[group+2];
+        carry_bits = (row[group] & row[group+1]) | (row[group] & row[group+2]) | (row[group+1] & row[group+2]);
+        row[next] = sum_bits;
+        row[next+1] = carry_bits << 1;
+        next += 2;
+      end
+      for (int group = (count / 3) * 3; group < count; group++) begin
+        row[next] = row[group];
+        next += 1;
+      end
+      count = next;
+    end
+    return {row[1], row[0]};
+  endfunction
+
   // S times R as two carry-save rows, bits 39:0 only, because no adder that wide fits the cycle;
   // S may carry one more 2^16 that the column merge left pending
   function automatic logic [1:0][39:0] product_rows(input logic [31:0] sum, input logic carry16,
@@ -416,18 +445,12 @@ module rdd_column_reducer #(
   end
 
   // A segment inside one word is at most 15 samples, where (S * ceil(2^16/n)) >> 16 is exact and
-  // below 2^24. Each four bits of S are multiplied here, and the products added in the first
-  // multiply stage.
-  logic [B-1:1][62:0] small_rows;
+  // below 2^24. Its rows are formed here and added in the first multiply stage.
+  logic [B-1:1][47:0] small_rows;
 
   always_comb begin
-    logic [16:0] recip;
-    logic [11:0] sum;
     for (int slot = 1; slot < B; slot++) begin
-      recip = r3_wide[slot] ? recip_small_wide : recip_small_narrow;
-      sum = r3_sum[slot];
-      small_rows[slot] = {21'({17'd0, sum[11:8]} * {4'd0, recip}), 21'({17'd0, sum[7:4]} * {4'd0, recip}),
-                          21'({17'd0, sum[3:0]} * {4'd0, recip})};
+      small_rows[slot] = small_product_rows(r3_sum[slot], r3_wide[slot] ? recip_small_wide : recip_small_narrow);
     end
   end
 
@@ -437,7 +460,7 @@ module rdd_column_reducer #(
   logic [B-1:0][7:0]     m_max;
   logic [31:0]           m_sum;
   logic                  m_carry;
-  logic [B-1:1][62:0]    m_small_rows;
+  logic [B-1:1][47:0]    m_small_rows;
   logic [10:0]           m_column;
   logic [32:0]           m_recip;
 
@@ -496,15 +519,9 @@ module rdd_column_reducer #(
     end
   end
 
-  function automatic logic [7:0] small_mean(input logic [62:0] rows);
-    logic [23:0] low;
-    logic [23:0] middle;
-    logic [23:0] high;
+  function automatic logic [7:0] small_mean(input logic [47:0] rows);
     logic [23:0] total;
-    low = 24'(rows[20:0]);
-    middle = 24'(rows[41:21]) << 4;
-    high = 24'(rows[62:42]) << 8;
-    total = low + middle + high;
+    total = rows[47:24] + rows[23:0];
     return total[23:16];
   endfunction
 
