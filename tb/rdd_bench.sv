@@ -662,6 +662,18 @@ class rdd_bench;
       check_roll_complete();
       stop_acquisition();
     end
+
+    // Repeat the widest with the level-2 pattern, whose words all have one sum,
+    // because a wrong product bit of random words averages out over a column.
+    front_pattern_words = 2 * long_widths[1] + 8;
+    roll_state = ROLL_REQUIRED;
+    start_acquisition(1, long_widths[1]);
+    acquire(2 * long_widths[1] + 8, 0);
+    wait_ns(2000.0);
+    roll_state = ROLL_NONE;
+    check_roll_complete();
+    stop_acquisition();
+    front_pattern_words = 0;
   endtask
 
   // readouts of a record that is still filling
@@ -817,8 +829,8 @@ class rdd_bench;
 
     // segments inside a word from high samples, wide widths 2 to 16
     start_acquisition(0, 2);
-    set_channels(0, 0, 0, 1);
-    acquire(600, 0);
+    set_channels(0, 0, 1, 2);
+    acquire(900, 0);
     stop_acquisition();
     hub_in_order(3);
     readout(make_command(3, 0.75, 1.5, 1000));
@@ -827,6 +839,10 @@ class rdd_bench;
     readout(make_command(3, 1.0, 9.5, 300));
     readout(make_command(3, 0.0, 12.75, 300));
     readout(make_command(3, 3.5, 15.5, 200));
+    for (int width = 2; width <= 16; width++) begin
+      readout(make_command(3, 0.125 * width, width - 0.625, 250));
+      readout(make_command(2, 0.25 * width, width - 0.375, 150));
+    end
   endtask
 
   // each reset alone in mid-traffic
