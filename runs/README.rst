@@ -1,0 +1,70 @@
+Back-end runs
+=============
+
+Each row is one run of the back end. WNS
+and TNS are setup slack at the slow corner, and hold is the worst hold slack
+at either corner (before the tree, with ideal clocks, at placement), all in
+nanoseconds. TNS adds the func clocks. Overflow counts global-routing edges,
+DRC counts the detailed router's markers, and area is the standard-cell and
+macro area in um2 (fill left out). A run that decided something has its own
+record, linked in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - :doc:`place_01`, a701e88
+     - placement
+     - -1.470
+     - -1,125.7
+     - -0.70
+     - not run
+     - not run
+     - 1,917,395
+   * - :doc:`place_02`, e5e764f
+     - placement
+     - -2.078
+     - -814.8
+     - not read
+     - not run
+     - not run
+     - not read
+   * - :doc:`place_03`, 21904bb
+     - placement
+     - -0.925
+     - -214.7
+     - -0.57
+     - not run
+     - not run
+     - 2,003,907
+   * - :doc:`place_04`, f4d3efd
+     - placement
+     - -0.142
+     - -4.5
+     - -0.56
+     - not run
+     - not run
+     - 1,997,729
+   * - :doc:`cts_01`, intermediate netlist
+     - clock tree and repair
+     - -1.556
+     - -498
+     - -0.030
+     - not run
+     - not run
+     - not read
+   * - :doc:`route_1_reorder_crossings`, first tree database
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 297
+     - not run
+     - not read
