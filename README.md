@@ -78,6 +78,11 @@ Open:
   Metal5 serves only the macro grids, because pdngen did not finish with
   Metal5 straps parallel to the rails. IR drop has not been run.
 - Not tested: a channel filled to its 2^20-word end (too long for the bench).
+- Weaknesses found and not yet answered: the bench reads no step-1.0 columns
+  of samples of 128 or more, so a dropped bit of the small means at those
+  values would pass it; `make check-latency` run at BOUNDARIES_PER_WORD 3 and 5
+  (outside CI) reports 22 and 25 cycles, where the specification expects 15
+  and 13, so either those settings or the latency bench is wrong there.
 
 ## Layout of the repository
 
