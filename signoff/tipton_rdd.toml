@@ -5,14 +5,16 @@ design = "design.json"
 # in phase while shifting.
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# A check on an earlier stage names its database with -D database=5_place.
+# A check on an earlier stage names its database with -D database=5_place, and one on a
+# layout built elsewhere names its folder with -D results=FOLDER.
 [vars]
+results = "build/flow/results"
 database = "final"
 
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/$database.odb"
-gds = "build/flow/results/final.gds"
+odb = "$results/$database.odb"
+gds = "$results/final.gds"
 
 [[mode]]
 name = "func"
