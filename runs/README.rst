@@ -52,6 +52,14 @@ record, linked in the first column.
      - not run
      - not run
      - 1,997,729
+   * - :doc:`place_05`, 0a2f4e6
+     - placement (CI)
+     - -0.658
+     - -2.6
+     - -0.57
+     - not run
+     - not run
+     - 1,997,704
    * - :doc:`cts_01`, intermediate netlist
      - clock tree and repair
      - -1.556

@@ -24,8 +24,8 @@ Figures come from the runs named in the last column; runs/ keeps their records.
 | readout throughput (bench goal) | 990 items per 1,000 cycles at least | 998 | bench, 21904bb |
 | read data to column record | 14 core cycles or less | 13 (step 1.0, B = 4) | `make check-latency`, 21904bb |
 | starting utilization, outline | 52%, 2:1, long side south | 52.03%, core 2,729.28 x 1,364.58 um | place_04, f4d3efd |
-| placed setup WNS, clk_core (slow corner, func) | within 5% of the period (-0.43 ns) | -0.142 ns | place_04, f4d3efd |
-| placed setup WNS, clk_acq (slow corner, func) | within 5% (-0.40 ns) | -0.012 ns | place_04, f4d3efd |
+| placed setup WNS, clk_core (slow corner, func) | within 5% of the period (-0.43 ns) | -0.142 ns; -0.658 ns on 3 endpoints in the landing commit's CI run | place_04, f4d3efd; place_05, 0a2f4e6 |
+| placed setup WNS, clk_acq (slow corner, func) | within 5% (-0.40 ns) | -0.012 ns; -0.010 ns | place_04, f4d3efd; place_05, 0a2f4e6 |
 | insertion delay | 2.7 ns or less | 2.77 ns (late arrival), missed | cts_01, intermediate netlist |
 | skew within each domain | 0.6 ns or less | 0.54 ns (clk_core, SRAM pins included) | cts_01, intermediate netlist |
 | skew clk_core to clk_cfg at crossing flops | 0.6 ns or less | 0.34 ns | cts_01, intermediate netlist |
@@ -42,9 +42,9 @@ that keeps the 14-cycle latency at a step of 1.0 sample. The specification
 
 ## Status
 
-Placement figures come from commit f4d3efd. The commits after it restructure
-a few RTL paths for timing (the reciprocal divider) and add bench cases; they
-have not been placed.
+Placement figures come from commit f4d3efd (place_04) and from the CI run of
+0a2f4e6 (place_05), whose only netlist change is the reciprocal divider's
+split final step. In place_05 three clk_core endpoints miss the 5% bound.
 
 Closed:
 
