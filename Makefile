@@ -247,7 +247,8 @@ pin-table-fault: $(PIN_DB) scripts/pin_table.tcl doc/interface.rst
 	echo "pin-table failed on the missing port alone, as it must"
 
 # In a copy of the database, a VDD strap on TopMetal2 and acq_valid's pin moved 5 um in from
-# the south edge must each stop the abstract.
+# the south edge must each stop the abstract. So must the antenna figures, with the standard
+# cells' LEF left out of the files that give them, and with acq_channel[0]'s wiring removed.
 ABSTRACT_DB ?= $(RESULTS)/final.odb
 abstract-fault: $(ABSTRACT_DB) scripts/abstract.tcl
 	mkdir -p $(FLOW)/fault
@@ -269,8 +270,26 @@ abstract-fault: $(ABSTRACT_DB) scripts/abstract.tcl
 	  $(OPENROAD) scripts/abstract.tcl > $(FLOW)/fault/abstract.log 2>&1; then \
 	  echo "abstract passed a TopMetal2 shape and a pin off the edge"; exit 1; fi
 	grep '^abstract: FAIL' $(FLOW)/fault/abstract.log
-	grep -q '^abstract: FAIL (the block draws on TopMetal2; acq_valid is inside on Metal2)' $(FLOW)/fault/abstract.log
-	echo "abstract failed on the TopMetal2 strap and the moved pin, as it must"
+	grep -q '^abstract: FAIL (the block draws on TopMetal2; acq_valid joins 0.0000 of 0.1092 um2 of gate and 0.0000 of 0.0000 um2 of diffusion by Metal5; acq_valid is inside on Metal2)' \
+	  $(FLOW)/fault/abstract.log
+	echo "abstract failed on the TopMetal2 strap and the moved pin, off its wire, as it must"
+	if ANTENNA_LEFS="$(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_*.lef)" \
+	  DATABASE=$(ABSTRACT_DB) NETLISTS=$(FLOW)/fault VIEWS=$(FLOW)/fault \
+	  $(OPENROAD) scripts/abstract.tcl > $(FLOW)/fault/abstract_antenna.log 2>&1; then \
+	  echo "abstract passed without the standard cells' antenna figures"; exit 1; fi
+	grep -q '^abstract: FAIL (acq_channel\[0\] reaches sg13g2_[a-z0-9_]*/A, which has no antenna figures;' \
+	  $(FLOW)/fault/abstract_antenna.log
+	echo "abstract failed without the standard cells' antenna figures, as it must"
+	printf '%s\n' 'read_db $(ABSTRACT_DB)' \
+	  'odb::dbWire_destroy [[[ord::get_db_block] findNet {acq_channel[0]}] getWire]' \
+	  'write_db $(FLOW)/fault/abstract_wire.odb' > $(FLOW)/fault/abstract_wire_edit.tcl
+	$(OPENROAD) $(FLOW)/fault/abstract_wire_edit.tcl > $(FLOW)/fault/abstract_wire_edit.log 2>&1
+	if DATABASE=$(FLOW)/fault/abstract_wire.odb NETLISTS=$(FLOW)/fault VIEWS=$(FLOW)/fault \
+	  $(OPENROAD) scripts/abstract.tcl > $(FLOW)/fault/abstract_wire.log 2>&1; then \
+	  echo "abstract passed an input pin cut off from its gate"; exit 1; fi
+	grep -q '^abstract: FAIL (acq_channel\[0\] has no routed wire; acq_channel\[0\] joins 0.0000 of 0.1092 um2 of gate' \
+	  $(FLOW)/fault/abstract_wire.log
+	echo "abstract failed on the input pin cut off from its gate, as it must"
 
 .PHONY: global_route route eco finish gds views signoff
 global_route: $(RESULTS)/7_1_global.odb

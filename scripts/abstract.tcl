@@ -125,6 +125,255 @@ foreach name {VDD VSS} {
     [llength $pin_boxes] $outside $shapes]
 }
 
+# antenna figures of the signal pins
+# The chip's router and antenna check see only the abstract, so each signal pin carries what
+# lies behind it inside the block, layer by layer as the chip's wafer is built: for each metal
+# layer from the pin's own up, the part of the net that is joined to the pin once that layer
+# is made (through it and the layers and vias below), and in that part the area on that layer
+# (wires, via pads and the pin itself, overlaps counted twice), the area of the via cuts just
+# below it, and the gate and diffusion areas of the cell pins it reaches. The cells' figures
+# are read from their LEF files, which ANTENNA_LEFS may name instead.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set antenna_lefs [list $platform/lef/sg13g2_stdcell.lef]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set file $platform/lef/[$master getName].lef
+    if {$file ni $antenna_lefs} {
+      lappend antenna_lefs $file
+    }
+  }
+}
+if {[info exists ::env(ANTENNA_LEFS)]} {
+  set antenna_lefs $::env(ANTENNA_LEFS)
+}
+
+# cell pin -> {gate area, diffusion area}, the largest figure that any layer gives
+set cell_antenna {}
+foreach file $antenna_lefs {
+  set handle [open $file]
+  set macro ""
+  set cell_pin ""
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^MACRO (\S+)} $line -> macro]} {
+      set cell_pin ""
+    } elseif {[regexp {^\s*PIN (\S+)} $line -> name]} {
+      set cell_pin $macro/$name
+    } elseif {[regexp {^\s*END (\S+)} $line -> name] && "$macro/$name" eq $cell_pin} {
+      set cell_pin ""
+    } elseif {$cell_pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind value]} {
+      set figures {0 0}
+      if {[dict exists $cell_antenna $cell_pin]} {
+        set figures [dict get $cell_antenna $cell_pin]
+      }
+      set index [expr {$kind eq "GATE" ? 0 : 1}]
+      if {$value > [lindex $figures $index]} {
+        lset figures $index $value
+      }
+      dict set cell_antenna $cell_pin $figures
+    }
+  }
+  close $handle
+}
+
+# The pieces of a net: each is a list of {layer x0 y0 x1 y1} rectangles, with the highest
+# metal whose making it needs, its gate and diffusion areas, and whether it is the pin.
+set metal_levels {Metal1 1 Metal2 2 Metal3 3 Metal4 4 Metal5 5}
+set cut_levels {Cont 1 Via1 2 Via2 3 Via3 4 Via4 5}
+proc rect_of {layer box} {
+  return [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc pieces_touch {a b} {
+  foreach ra [lindex $a 0] {
+    lassign $ra layer ax0 ay0 ax1 ay1
+    foreach rb [lindex $b 0] {
+      lassign $rb layer_b bx0 by0 bx1 by1
+      if {$layer eq $layer_b && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set area_scale [expr {1.0 / ($dbu * $dbu)}]
+set pin_antenna {}
+set antenna_counts {INPUT 0 OUTPUT 0}
+set largest_metal {0 "" ""}
+set unread {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set direction [$bterm getIoType]
+  set pieces {}
+  set pin_layer ""
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set pin_layer [[$box getTechLayer] getName]
+      lappend pieces [list [list [rect_of $pin_layer $box]] [dict get $metal_levels $pin_layer] 0 0 1]
+    }
+  }
+  set gate 0.0
+  set diff 0.0
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    set cell_pin [[$mterm getMaster] getName]/[$mterm getName]
+    if {![dict exists $cell_antenna $cell_pin]} {
+      lappend misses "$name reaches $cell_pin, which has no antenna figures"
+      continue
+    }
+    lassign [dict get $cell_antenna $cell_pin] cell_gate cell_diff
+    set gate [expr {$gate + $cell_gate}]
+    set diff [expr {$diff + $cell_diff}]
+    set rects {}
+    set level 1
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      set layer [$layer getName]
+      if {[dict exists $metal_levels $layer]} {
+        lappend rects [rect_of $layer $box]
+        set level [expr {max($level, [dict get $metal_levels $layer])}]
+      }
+    }
+    lappend pieces [list $rects $level $cell_gate $cell_diff 0]
+  }
+  if {$direction eq "INPUT" && ![llength [$net getITerms]]} {
+    lappend unread $name
+  } elseif {$direction eq "INPUT" && $gate == 0} {
+    lappend misses "input $name reaches no gate"
+  }
+  if {$direction eq "OUTPUT" && $diff == 0} {
+    lappend misses "output $name has no driver's diffusion"
+  }
+
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set path_iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          set rects {}
+          set level 1
+          foreach box [$via getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            lappend rects [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            if {[dict exists $metal_levels $layer]} {
+              set level [expr {max($level, [dict get $metal_levels $layer])}]
+            }
+          }
+          lappend pieces [list $rects $level 0 0 0]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+          lappend pieces [list [list [rect_of $layer $shape]] [dict get $metal_levels $layer] 0 0 0]
+        }
+      }
+    }
+  } elseif {[llength [$net getITerms]]} {
+    lappend misses "$name has no routed wire"
+  }
+  foreach piece $pieces {
+    foreach rect [lindex $piece 0] {
+      set layer [lindex $rect 0]
+      if {![dict exists $metal_levels $layer] && ![dict exists $cut_levels $layer]} {
+        lappend misses "$name has wiring on $layer"
+      }
+    }
+  }
+
+  # which pieces touch
+  set count [llength $pieces]
+  set neighbours [lrepeat $count {}]
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      if {[pieces_touch [lindex $pieces $i] [lindex $pieces $j]]} {
+        lset neighbours $i [concat [lindex $neighbours $i] $j]
+        lset neighbours $j [concat [lindex $neighbours $j] $i]
+      }
+    }
+  }
+
+  # the part joined to the pin once each layer is made
+  set text {}
+  set gate_text {}
+  set pin_level [dict get $metal_levels $pin_layer]
+  for {set level $pin_level} {$level <= 5} {incr level} {
+    set seen {}
+    set queue {}
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $pieces $i 4]} {
+        lappend queue $i
+        dict set seen $i 1
+      }
+    }
+    set metal 0.0
+    set cut 0.0
+    set part_gate 0.0
+    set part_diff 0.0
+    while {[llength $queue]} {
+      set queue [lassign $queue i]
+      lassign [lindex $pieces $i] rects piece_level piece_gate piece_diff
+      set part_gate [expr {$part_gate + $piece_gate}]
+      set part_diff [expr {$part_diff + $piece_diff}]
+      foreach rect $rects {
+        lassign $rect layer x0 y0 x1 y1
+        set area [expr {($x1 - $x0) * ($y1 - $y0) * $area_scale}]
+        if {[dict exists $metal_levels $layer] && [dict get $metal_levels $layer] == $level} {
+          set metal [expr {$metal + $area}]
+        } elseif {[dict exists $cut_levels $layer] && [dict get $cut_levels $layer] == $level} {
+          set cut [expr {$cut + $area}]
+        }
+      }
+      foreach j [lindex $neighbours $i] {
+        if {![dict exists $seen $j] && [lindex $pieces $j 1] <= $level} {
+          dict set seen $j 1
+          lappend queue $j
+        }
+      }
+    }
+    set layer Metal$level
+    if {$metal > 0} {
+      lappend text [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $metal $layer]
+      if {$metal > [lindex $largest_metal 0]} {
+        set largest_metal [list $metal $name $layer]
+      }
+    }
+    if {$cut > 0} {
+      lappend text [format "    ANTENNAPARTIALCUTAREA %.4f LAYER Via%d ;" $cut [expr {$level - 1}]]
+    }
+    if {$part_diff > 0} {
+      lappend text [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $part_diff $layer]
+    }
+    if {$part_gate > 0} {
+      lappend gate_text [format "      ANTENNAGATEAREA %.4f LAYER %s ;" $part_gate $layer]
+    }
+  }
+  if {[llength $gate_text]} {
+    lappend text "    ANTENNAMODEL OXIDE1 ;" {*}$gate_text
+  }
+  if {abs($part_gate - $gate) > 1e-6 || abs($part_diff - $diff) > 1e-6} {
+    lappend misses [format "%s joins %.4f of %.4f um2 of gate and %.4f of %.4f um2 of diffusion by Metal5" \
+      $name $part_gate $gate $part_diff $diff]
+  }
+  dict set pin_antenna $name $text
+  dict incr antenna_counts $direction
+}
+puts [format "abstract: antenna figures on %d input and %d output pins, partial metal area up to %.3f um2\
+  (%s on %s)" [dict get $antenna_counts INPUT] [dict get $antenna_counts OUTPUT] {*}$largest_metal]
+puts "abstract: inputs that the block does not read, with the pin's own metal alone: [join $unread {, }]"
+
 set width [format %.3f [expr {double([$die dx]) / $dbu}]]
 set height [format %.3f [expr {double([$die dy]) / $dbu}]]
 set blockage [list "  OBS"]
@@ -135,12 +384,23 @@ lappend blockage "  END"
 
 set lines {}
 set skip ""
+set antenna_text {}
 foreach line $raw {
   if {$skip ne ""} {
     if {$line eq $skip} {
       set skip ""
     }
     continue
+  }
+  if {[regexp {^  PIN (\S+)$} $line -> pin_name]} {
+    set antenna_text {}
+    if {[dict exists $pin_antenna $pin_name]} {
+      set antenna_text [dict get $pin_antenna $pin_name]
+    }
+  }
+  if {$line eq "    PORT" && [llength $antenna_text]} {
+    lappend lines {*}$antenna_text
+    set antenna_text {}
   }
   if {$line eq "  OBS"} {
     set skip "  END"
