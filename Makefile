@@ -306,9 +306,10 @@ views: $(COMMITTED_VIEWS) $(RESULTS)/final.gds $(RESULTS)/final.v $(RESULTS)/fin
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-xprop-final check-scan-shift check-outline check-clock-tree check-gated-share \
-  check-latency check-tm2 check-em gate-slacks
+  check-latency check-tm2 check-em check-antenna-strict gate-slacks
 OWN_SETTINGS := SCAN_NETLIST=$(RESULTS)/final.v CLOCK_TREE_DB=$(RESULTS)/final.odb \
-  CLOCK_TREE_SPEF=$(RESULTS)/final_slow.spef EM_IR=$(SIGNOFF_OUT)/ir EM_DB=$(RESULTS)/final.odb
+  CLOCK_TREE_SPEF=$(RESULTS)/final_slow.spef EM_IR=$(SIGNOFF_OUT)/ir EM_DB=$(RESULTS)/final.odb \
+  ANTENNA_GDS=$(RESULTS)/final.gds ANTENNA_THREADS=$(THREADS)
 
 signoff: $(RESULTS)/final.gds $(RESULTS)/final.odb views
 	@failed=0; \
@@ -393,7 +394,7 @@ model:
 
 # Each step runs even when an earlier one failed, and prints its own result line.
 CI_STEPS := mutants check-xprop check-xprop-fault check-latency check-latency-fault check-latency-sizes \
-  check-record-end check-reset-rules \
+  check-record-end check-reset-rules check-bench-small-mean-fault \
   place early check-floorplan check-floorplan-fault check-outline check-outline-fault
 ci:
 	@failed=0; \

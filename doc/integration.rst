@@ -262,9 +262,10 @@ give their sizes and checksums.
 view                                        contents
 ==========================================  ========================================================
 ``final.gds``                               layout with the SRAM macros merged (KLayout stream)
-``tipton_rdd.lef``                          outline, signal pins on their edges and layers,
-                                            obstructions on Metal1 to Metal5, VDD and VSS pins on
-                                            TopMetal1, nothing on TopMetal2
+``tipton_rdd.lef``                          outline, signal pins on their edges and layers with
+                                            their antenna figures (see Antennas), obstructions on
+                                            Metal1 to Metal5, VDD and VSS pins on TopMetal1,
+                                            nothing on TopMetal2
 ``tipton_rdd_slow|typ|fast.lib``            timing models of the func mode at each corner, written
                                             without driving cells on the ports
 ``tipton_rdd_func|shift_<corner>.sdc``      the constraints of each mode at the block's ports, with
@@ -273,3 +274,51 @@ view                                        contents
 ``final.v``                                 netlist as the sign-off run reads it
 ``final_slow|typ|fast.spef``                extracted parasitics at each corner
 ==========================================  ========================================================
+
+Antennas
+--------
+
+The LEF abstract gives each signal pin the antenna figures of the net behind
+it, so that the chip's router and antenna check can count the block's metal
+and gates with their own. ``scripts/abstract.tcl`` computes them from the
+routed database and writes them as it writes the abstract. For each metal
+layer from the pin's own up to Metal5, it takes the part of the net that is
+joined to the pin once that layer is made (through that layer and the layers
+and vias below it) and gives:
+
+- ``ANTENNAPARTIALMETALAREA`` on that layer: the area of that part's shapes
+  on the layer, wires, via pads and the pin itself, with overlaps counted
+  twice, so the figure is never below the drawn area;
+- ``ANTENNAPARTIALCUTAREA`` on the via layer below it;
+- ``ANTENNADIFFAREA`` and ``ANTENNAGATEAREA`` with that layer: the diffusion
+  and gate area of the cell pins that part reaches, from the cells' LEF
+  figures.
+
+So a gate that the block's wiring reaches only through Metal5 is given with
+``LAYER Metal5`` alone, and the metal on lower layers stands without it, as
+it does while the chip's wafer is made. The script fails when a cell pin on a
+port net has no antenna figures, when an input reaches no gate, an output has
+no driver's diffusion, or the whole net does not reach every cell pin by
+Metal5 (``make abstract-fault`` shows each failing). No ``ANTENNAMAXAREACAR``
+is given: the block's own ratios are judged by the sign-off run's antenna
+check on the block.
+
+From ``make views`` on route 9 at 3ed5e51 (``abstract:`` lines of the log):
+343 input and 124 output pins carry figures. At an input pin, on the pin's
+own layer, the block adds at most 13.8 um2 of Metal2 (``acq_valid``, south
+edge) and 83.1 um2 of Metal3 (``rst_pix_n``, west edge). The west edge's
+configuration and reset pins reach their logic over long Metal3 and Metal5
+wires: the largest figures are 109.1 um2 of Metal3 (``cfg_rdata[7]``) and
+114.2 um2 of Metal5 (``cfg_rdata[2]``), both outputs behind their driver's
+diffusion. Of the 339 inputs that read a gate, 65 reach it
+by Metal2, 231 by Metal3, 9 by Metal4 and 34 only by Metal5; 10 inputs also
+have an antenna diode inside the block. ``cfg_araddr[1:0]`` and
+``cfg_awaddr[1:0]`` are not read by the block (word addresses), and their pins
+give only their own metal.
+
+The figures were read back by OpenROAD's ``read_lef`` and by KLayout without
+a warning. No chip-level antenna check has been run with them. Inside the
+block, route 9's GDS passes the sign-off run's antenna item and a stricter
+form of the kit's KLayout antenna deck, in which a diode clears only the
+layers at and above the one it joins on (``make check-antenna-strict``, no
+marker over 31 rules; runs/antenna_01.rst).

@@ -196,3 +196,19 @@ record, linked in the first column.
      - 0
      - 0
      - 2,169,917
+   * - :doc:`antenna_01`, 3ed5e51, route 9
+     - abstract with antenna figures; strict antenna deck on the GDS
+     - +0.090
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2,169,917
+   * - :doc:`release_02`, 3ed5e51, route 9
+     - release run
+     - +0.090
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2,169,917

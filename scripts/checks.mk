@@ -2,7 +2,8 @@ CHECKS_OUT := build/scripts
 CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: check-xprop check-xprop-fault check-xprop-final check-latency check-latency-fault \
-  check-latency-sizes check-record-end check-record-end-fault check-reset-rules check-reset-rules-fault
+  check-latency-sizes check-record-end check-record-end-fault check-reset-rules check-reset-rules-fault \
+  check-bench-small-mean-fault
 
 check-xprop:
 	scripts/check_xprop.sh
@@ -89,3 +90,22 @@ check-reset-rules-fault:
 	  grep -q "^BENCH FAIL.*$$message" $(RULES_FAULT)/$$name/resets.log || exit 1; \
 	  echo "check-reset-rules failed on the copy of $$module, as it must"; \
 	done
+
+# A copy of the RTL whose short mean loses its top bit (means of 128 and more read 128 low)
+# must fail test=narrow in its first readout, of step 1.0 over 2,048 columns with samples
+# above 128, and not only in the wider columns after it.
+SMALL_MEAN_FAULT := $(CHECKS_OUT)/small-mean-fault
+
+check-bench-small-mean-fault:
+	mkdir -p $(SMALL_MEAN_FAULT)
+	sed "s/    return total\[23:16\];/    return {1'b0, total[22:16]};/" rtl/rdd_column_reducer.sv \
+	  > $(SMALL_MEAN_FAULT)/rdd_column_reducer.sv
+	! cmp -s rtl/rdd_column_reducer.sv $(SMALL_MEAN_FAULT)/rdd_column_reducer.sv
+	files="$(CHECKS_RTL)"; \
+	if DESIGN_FILES="$${files/rtl\/rdd_column_reducer.sv/$(SMALL_MEAN_FAULT)/rdd_column_reducer.sv}" \
+	  BENCH_NAME=bench BENCH_OUT=$(SMALL_MEAN_FAULT) BENCH_TESTS=narrow scripts/run_bench.sh; then \
+	  echo "the bench passed a short mean without its top bit"; exit 1; fi
+	awk '/readout of channel 2, start 0.0000, step 1.0000, 2048 columns/ { step = 1; next } \
+	  step && /readout ended/ { ended = 1; next } \
+	  ended { found = /^  column [0-9]+: record/; exit } END { exit !found }' $(SMALL_MEAN_FAULT)/narrow.log
+	echo "the bench failed the short mean without its top bit at step 1.0, as it must"

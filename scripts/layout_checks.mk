@@ -5,8 +5,11 @@ OUTLINE_DB ?= $(RESULTS)/5_1_global.odb
 TM2_GDS ?= $(RESULTS)/final.gds
 EM_IR ?= build/signoff/full/ir
 EM_DB ?= $(RESULTS)/final.odb
+ANTENNA_GDS ?= $(RESULTS)/final.gds
+ANTENNA_THREADS ?= 4
 
-.PHONY: check-outline check-outline-fault check-tm2 check-tm2-fault check-em check-em-fault
+.PHONY: check-outline check-outline-fault check-tm2 check-tm2-fault check-em check-em-fault \
+  check-antenna-strict check-antenna-strict-fault
 
 check-outline: $(OUTLINE_DB)
 	GLOBAL=$(OUTLINE_DB) openroad -exit -no_init -threads 2 scripts/check_outline.tcl
@@ -16,6 +19,10 @@ check-tm2: $(TM2_GDS)
 
 check-em: $(EM_DB)
 	openroad -python -exit scripts/check_em.py $(EM_IR) $(EM_DB)
+
+check-antenna-strict: $(ANTENNA_GDS) scripts/check_antenna_strict.py
+	$(PYTHON_EXE) scripts/check_antenna_strict.py $(ANTENNA_GDS) tipton_rdd $(LAYOUT_OUT)/antenna-strict \
+	  $(ANTENNA_THREADS)
 
 # A core one row short must fail the 2:1 outline, and an outline two 2:1 steps smaller must
 # fail the utilization, since one step already moves it by twice the tolerance.
@@ -84,3 +91,22 @@ check-em-fault: $(EM_DB)
 	grep -q '^check_em: FAIL, .* worst [0-9.]* of the DC limit on VDD TopVia1 (20.0000 mA in [0-9]* cuts' $(LAYOUT_OUT)/em-fault/over.log
 	grep -q '^check_em: FAIL, .*VDD.current.csv line 2 not read' $(LAYOUT_OUT)/em-fault/short.log
 	echo "check-em failed on a TopVia1 stack over its limit and on a line cut short, as it must"
+
+# A GDS of one inverter whose input carries a Metal2 line of 400 x 0.27 um through a Via1,
+# with no diode, so its cumulative ratio is about 450 against 200, must fail the check.
+check-antenna-strict-fault: scripts/check_antenna_strict.py
+	mkdir -p $(LAYOUT_OUT)/antenna-strict-fault
+	$(PYTHON_EXE) -c 'import os, sys, klayout.db as db; \
+	  layout = db.Layout(); \
+	  layout.read(os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"); \
+	  top = layout.create_cell("antenna_fault"); \
+	  top.insert(db.DCellInstArray(layout.cell("sg13g2_inv_1").cell_index(), db.DTrans())); \
+	  top.shapes(layout.layer(19, 0)).insert(db.DBox(0.37, 1.59, 0.56, 1.78)); \
+	  top.shapes(layout.layer(10, 0)).insert(db.DBox(0.32, 1.55, 400.32, 1.82)); \
+	  layout.write(sys.argv[1], db.SaveLayoutOptions())' $(LAYOUT_OUT)/antenna-strict-fault/antenna_fault.gds
+	if $(PYTHON_EXE) scripts/check_antenna_strict.py $(LAYOUT_OUT)/antenna-strict-fault/antenna_fault.gds \
+	  antenna_fault $(LAYOUT_OUT)/antenna-strict-fault 1 > $(LAYOUT_OUT)/antenna-strict-fault/check.log; then \
+	  echo "check-antenna-strict passed an inverter input on a long Metal2 line"; exit 1; fi
+	cat $(LAYOUT_OUT)/antenna-strict-fault/check.log
+	grep -q '^check_antenna_strict: FAIL, [1-9][0-9]* markers in antenna_fault' $(LAYOUT_OUT)/antenna-strict-fault/check.log
+	echo "check-antenna-strict failed on the inverter input on a long Metal2 line, as it must"

@@ -137,6 +137,20 @@ them; Sign-off 5 did not finish).
   straps cross the block's TopMetal1 straps (doc/integration.rst, Power). The
   chip's grid is not known to the block.
 
+### Weaknesses found and answered
+
+- The bench was listed as reading no step-1.0 column of a sample of 128 or
+  more, so that a short mean without its top bit could pass it. The first
+  readout of test=narrow, of step 1.0 over 2,048 columns, has such samples
+  (157 and 193 among the columns it fails on), and
+  `make check-bench-small-mean-fault` (in CI) shows a copy of the RTL whose
+  short mean loses its top bit failing that readout (1,364 of 2,048 records
+  differ).
+- check-latency once read 22 and 25 cycles at BOUNDARIES_PER_WORD 3 and 5,
+  against the specification's 15 and 13. The output stage was changed before
+  the RTL freeze (53a13c0), and the latency bench now reads 15 at 3 and 13 at
+  5, as the specification gives, and 13 at the default of 4.
+
 ### Weaknesses found and not yet answered
 
 - The ECO stage's own timing view differed from sign-off's by up to 0.05 ns
@@ -150,11 +164,6 @@ them; Sign-off 5 did not finish).
   (`clknet_1_0__leaf_clk_core_tap_bank_net`, routed along the west edge with
   a 0.326 ns edge at its loads) has no point on its path clear of the macros
   and is left unrepeated.
-- The bench reads no step-1.0 columns of 128 samples or more (a dropped
-  small-mean bit passed it during development).
-- check-latency at BOUNDARIES_PER_WORD 3 and 5 reports 22 and 25 cycles
-  against the specification's 15 and 13; the default of 4 gives 13. Not
-  investigated.
 - ABC's flat mapping buffers nearly every gate and turns carry-select adders
   back into ripple chains. Not investigated.
 
@@ -191,7 +200,7 @@ uncommitted views.
 | tb/, model/ | self-checking testbench, bit-exact reference model, Murphi models |
 | constraints/ | SDC for the func and shift modes, the shared interface budgets and the flow's own SDC |
 | flow/ | ORFS synthesis settings and one Tcl script per stage (floorplan, scan, power grid, placement, stitching, clock trunks and tree, global and detailed routing, extraction, post-route repair, finishing, views) |
-| scripts/ | the project's own checks (floorplan, outline, four-state reset, latency, scan shift, clock tree, gated share, TopMetal2, electromigration, gate slacks), the pin table, abstract and picture scripts |
+| scripts/ | the project's own checks (floorplan, outline, four-state reset, latency, scan shift, clock tree, gated share, TopMetal2, electromigration, strict antenna deck, gate slacks), the pin table, abstract and picture scripts |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | doc/ | specification, interface, design review, integration notes, models, own checks |
 | runs/ | run table and records |
@@ -214,7 +223,8 @@ kit. `make model` also needs Debian's rumur, which CI does not use.
 | `make gds`, `make views` | the GDS, and the LEF, Liberty and SDC views at each corner, each corner and mode in its own session |
 | `make views-commit` | copies the built LEF, Liberty and SDC views into views/, which sign-off's rebuilt item compares with the built ones |
 | `make pictures` | doc/layout.png from the routed database and doc/congestion.png from the global-route database |
-| `make pin-table` | doc/pin_table.inc, the pin table of the integration notes, from the placed database (`pin-table-fault`, `abstract-fault` show their checks failing) |
+| `make pin-table` | doc/pin_table.inc, the pin table of the integration notes, from the placed database (`pin-table-fault`, `abstract-fault` show their checks failing; `abstract-fault` also fails the abstract's antenna figures without the cells' LEF and on a pin cut off from its gate) |
+| `make check-antenna-strict` | the kit's KLayout antenna deck, made stricter at run time so that a diode clears only the layers at and above the one it joins on, on the final GDS (`check-antenna-strict-fault` shows it failing on an inverter input on a long Metal2 line) |
 | `make bench` | lock, design and bench checks of the sign-off command |
 | `make check-record-end`, `make check-reset-rules` | a channel filled to its 2^20-word end, and the stated reset rules from a bench top that reaches inside the design, each with a `-fault` target |
 | `make gate-slacks` | each regional gate enable's setup and hold slack in both modes at every corner, from the whole sign-off run |
