@@ -21,6 +21,11 @@ make target        input                                      limit
 The inputs can be given on the make command line as ``OUTLINE_DB``,
 ``TM2_GDS``, ``EM_DB`` and ``EM_IR``.
 
+One more layout check holds the block to more than its targets ask:
+``check-antenna-strict`` runs a stricter form of the kit's antenna deck on the
+final GDS (``ANTENNA_GDS``, with ``ANTENNA_THREADS`` threads), described
+below.
+
 Outline and starting utilization
 --------------------------------
 
@@ -106,22 +111,41 @@ The check prints the worst ratio of current to limit for each net and layer,
 with its place, and passes when every ratio is 1 or less. Only the average DC
 limit is judged, because the LEF gives no RMS or peak limit.
 
+Antennas, by a stricter deck
+----------------------------
+
+The sign-off run's antenna item checks the routed database. The sign-off
+command's help on closing (section ihp-sg13g2) notes that the kit's KLayout
+antenna deck passes a gate whose driver joins the net only through a higher
+metal, because it clears every ratio of a net once a diode of more than
+0.16 um2 joins it at any layer, and it names a stricter form of the deck.
+``check-antenna-strict`` derives that form from the kit's deck at run time, in
+its output folder, with three changes: the net-wide diode flag is never set,
+each layer's ratio also reads the diodes joined up to that layer, and a ratio
+is cleared only where such a diode is larger than 0.16 um2. Each change must
+apply exactly once, or the check fails, since the kit's deck would then not be
+the one it knows. The derived deck is not kept in the repository. The check
+runs it with KLayout on the GDS and passes when the report holds no marker;
+it fails when KLayout stops, writes no report or names no antenna rule.
+
 Fault demonstrations
 --------------------
 
 Each check has a ``-fault`` target that runs it on a spoiled copy of its input
 and passes only if the check fails for the planted reason.
 
-=========================  =======================================================  ============================================
-target                     spoiled input                                            expected result
-=========================  =======================================================  ============================================
-``check-outline-fault``    core and die one row lower; outline two 2:1 steps        2:1 fails; utilization fails
-                           smaller
-``check-tm2-fault``        six TopMetal2 pairs, three of them against TM2.bR        exactly 3 markers
-                           (wide pair, wide beside narrow, ring notch) and three
-                           within it (5 um apart, 4.9 um wide, 40 um run)
-``check-em-fault``         one TopVia1 array of VDD at 20 mA; one line cut short    TopVia1 over its limit; the line is not read
-=========================  =======================================================  ============================================
+==============================  =======================================================  ============================================
+target                          spoiled input                                            expected result
+==============================  =======================================================  ============================================
+``check-outline-fault``         core and die one row lower; outline two 2:1 steps        2:1 fails; utilization fails
+                                smaller
+``check-tm2-fault``             six TopMetal2 pairs, three of them against TM2.bR        exactly 3 markers
+                                (wide pair, wide beside narrow, ring notch) and three
+                                within it (5 um apart, 4.9 um wide, 40 um run)
+``check-em-fault``              one TopVia1 array of VDD at 20 mA; one line cut short    TopVia1 over its limit; the line is not read
+``check-antenna-strict-fault``  a GDS of one inverter whose input carries a 400 x 0.27   markers (12: Ant.b on Metal2 to TopMetal2)
+                                um Metal2 line through a Via1, with no diode
+==============================  =======================================================  ============================================
 
 Results
 -------
@@ -150,6 +174,7 @@ latency             RTL                               pass: 13 cycles worst at a
 TopMetal2           final GDS                         pass: no shape, no TM2.bR marker
 electromigration    final database, the ir check's    pass: 0.126 of the DC limit at worst (VSS, Metal1)
                     current files
+strict antennas     final GDS                         pass: no marker over 31 rules (runs/antenna_01.rst)
 gate enables        sign-off's timing tables          setup 4.208 ns at worst (ZOOM, func, slow), hold
                                                       0.692 ns at worst (PYRAMID, fast)
 ==================  ================================  ====================================================
