@@ -14,10 +14,11 @@ item                        value
 ==========================  ===================================================================
 RTL                         frozen at ba4365e
 flow                        333669a (ECO stage with detour repeaters)
-committed views             08041a2 (LEF, Liberty and SDC in views/)
+committed views             3ed5e51 (LEF with antenna figures, Liberty and SDC in views/)
 layout                      route 9 (runs/route_9_clock_detours.rst), 8 threads
 whole sign-off run          Sign-off 6: SIGNOFF OPEN, 29 checks passed, mutants open
-release run                 SIGNOFF FAIL, 30 checks passed, mutants failed (runs/release_01.rst)
+release run                 SIGNOFF FAIL at 3ed5e51, 30 checks passed, mutants failed
+                            (runs/release_02.rst; the same at cc16169, runs/release_01.rst)
 ==========================  ===================================================================
 
 Figures
@@ -41,6 +42,7 @@ gated share, clk_core / clk_acq                 91.2% / 97.0%
 static IR drop, VDD / VSS                       0.057% / 0.051%
 power at the workload (typical)                 63.6 mW
 DC electromigration                             0.126 of the limit
+antennas                                        sign-off's item passes; stricter kit deck: no marker
 DRC, LVS                                        no marker; 13 of 13 LVS items
 placed cells (fill left out)                    77,350
 die                                             2,782.08 x 1,391.04 um
@@ -61,8 +63,10 @@ Built views
 The LEF, Liberty and SDC views are committed in views/ and compared with the
 built ones by sign-off's rebuilt item. The GDS, netlists and SPEF are built,
 not committed; ``make release-files`` printed these sizes and SHA-256 sums for
-the build of route 9 that the release run judged. The GDS stream carries its
-build time, so another build gives another GDS sum.
+the build of route 9 that the release runs judged. The GDS stream and the SPEF
+files carry their build time, so another build gives other sums for them;
+clean build 2 gave the same netlists and SPEF files that differ only in their
+``*DATE`` line.
 
 ====================  ============  ================================================================
 file                  bytes         SHA-256
@@ -80,7 +84,8 @@ Rebuilding
 ----------
 
 ``make signoff`` from a clean checkout rebuilds every view and runs the
-sign-off command and the project's checks. From a clean checkout of 08041a2,
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` took 178 minutes beside
-two other runs and rebuilt route 9 exactly: the same netlist and views, the
-same verdict and the same recorded figures (runs/clean_01.rst).
+sign-off command and the project's checks. From a clean checkout of 3ed5e51,
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` took 149 minutes and rebuilt
+route 9 exactly: the same netlists and views, the same verdict and the same
+recorded figures (runs/clean_02.rst; 178 minutes from 08041a2 beside other
+runs, runs/clean_01.rst).

@@ -212,3 +212,11 @@ record, linked in the first column.
      - 0
      - 0
      - 2,169,917
+   * - :doc:`clean_02`, 3ed5e51, clean checkout
+     - every stage and a whole sign-off run
+     - +0.090
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2,169,917

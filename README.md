@@ -100,15 +100,22 @@ them; Sign-off 5 did not finish).
   scan, grid, placement, stitching, trunks and tree, global route with no
   overflow, detailed route with no marker, antenna repair, two ECO rounds,
   fill, GDS and views, all from `make signoff`, which rebuilt route 9 exactly
-  from a clean checkout in 178 minutes on 8 threads.
+  from a clean checkout of 3ed5e51 in 149 minutes on 8 threads
+  (runs/clean_02.rst).
 - Hand-off views built by `make views`, each corner and mode in its own
   session: LEF abstract, Liberty at slow, typical and fast, func and shift SDC
   at each corner, committed in views/ and compared with the built ones by
   sign-off's rebuilt item; pin table and integration notes
-  (doc/integration.rst).
-- CI: `.ci/run` on a clean clone with an empty HOME passed 14 steps and failed
-  none on a8850f4, in 27 minutes beside two other runs (18.6 minutes on
-  add502d). CI stops at placement, so the post-route flow does not reach it.
+  (doc/integration.rst). The abstract gives each signal pin's antenna figures
+  layer by layer, so that the chip's router and antenna check count the
+  block's metal and gates behind the pin (runs/antenna_01.rst).
+- The final GDS passes a stricter form of the kit's antenna deck, in which a
+  diode clears only the layers at and above the one it joins on
+  (`make check-antenna-strict`, in `make signoff` from 2da15f7; no marker over
+  31 rules on route 9).
+- CI: `.ci/run` on a clean clone with an empty HOME passed 15 steps and failed
+  none on 2da15f7, in 17.7 minutes beside a clean build. CI stops at
+  placement, so the post-route flow does not reach it.
 - Routed layout picture and global-route congestion map of route 9
   (doc/layout.png, doc/congestion.png, `make pictures`).
 
@@ -173,24 +180,29 @@ them; Sign-off 5 did not finish).
 (flow, views, pictures' inputs) and then runs the sign-off command and the
 project's own checks; THREADS (8 by default) is the thread count, and runs
 repeat exactly only at the same count. Add `SIGNOFF_FLAGS=--record` to write
-runs/signoff.csv. `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean checkout of 08041a2, whose flow and
-views are those of every later commit, took 178 minutes: 129 for the flow
-and views and 49 for the sign-off run and the project's checks, beside two
-other runs on 15 cores (runs/clean_01.rst). It rebuilt route 9 exactly: the
-same netlist, the committed views (rebuilt, 10 of 10), the same verdict
+runs/signoff.csv. `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
+checkout of 3ed5e51, whose flow and views are those of every later commit,
+took 149 minutes: 98 for the flow and views, 48 for the sign-off run and 3
+for the project's checks, beside a release run and a CI run for its first 40
+minutes (runs/clean_02.rst). It rebuilt route 9 exactly: the same netlists,
+the committed views with the abstract's antenna figures (rebuilt, 10 of 10),
+SPEF files equal to route 9's but for their date line, the same verdict
 (SIGNOFF OPEN, 29 passed, mutants open), 103 of its 104 figures equal to
 Sign-off 6's (the bench's simulation time differs), the same runs/signoff.csv
-and the same project-check lines.
+and the same project-check lines. The strict antenna deck, which later commits
+add to `make signoff`, passed in the same clone at 40cba6a. An earlier clean
+build, of 08041a2, took 178 minutes beside other runs and rebuilt route 9 the
+same way (runs/clean_01.rst).
 
-The release run (`signoff run signoff/tipton_rdd.toml --release`) on route 9,
-at cc16169, says **SIGNOFF FAIL**: 30 checks passed, the committed run record
-among them, and the mutants check failed, since the release bars allow nothing
-open (runs/release_01.rst). Its one miss is the open item above: 24 of 30
-mutants caught against 26, the six survivors unobservable at the ports in
-every sequence found. Release 1.0 is therefore not made; doc/release.rst gives
-the candidate's commit, figures, open items and the sizes and checksums of its
-uncommitted views.
+The release run (`signoff run signoff/tipton_rdd.toml --release`) on route 9
+says **SIGNOFF FAIL**: at 3ed5e51, with the abstract's antenna figures, 30
+checks passed, the committed run record and the rebuilt views among them, and
+the mutants check failed, since the release bars allow nothing open
+(runs/release_02.rst; runs/release_01.rst gave the same at cc16169). Its one
+miss is the open item above: 24 of 30 mutants caught against 26, the six
+survivors unobservable at the ports in every sequence found. Release 1.0 is
+therefore not made; doc/release.rst gives the candidate's commit, figures,
+open items and the sizes and checksums of its uncommitted views.
 
 ## Layout of the repository
 
