@@ -291,6 +291,27 @@ abstract-fault: $(ABSTRACT_DB) scripts/abstract.tcl
 	  $(FLOW)/fault/abstract_wire.log
 	echo "abstract failed on the input pin cut off from its gate, as it must"
 
+# The committed abstract in a test top: OpenROAD's antenna check must see the gate behind an
+# input pin, so that a long line of the top's into it breaks the ratio and a short one does
+# not. A copy of the abstract without its antenna figures must fail.
+.PHONY: check-abstract-antenna check-abstract-antenna-fault
+check-abstract-antenna: views/tipton_rdd.lef tests/abstract/antenna_top.tcl
+	mkdir -p $(FLOW)
+	$(OPENROAD) tests/abstract/antenna_top.tcl > $(FLOW)/antenna_top.log 2>&1; \
+	  grep -E '^(abstract_antenna|Error)' $(FLOW)/antenna_top.log; \
+	  grep -q '^abstract_antenna: PASS' $(FLOW)/antenna_top.log
+
+check-abstract-antenna-fault: views/tipton_rdd.lef tests/abstract/antenna_top.tcl
+	mkdir -p $(FLOW)/fault
+	grep -v ANTENNA views/tipton_rdd.lef > $(FLOW)/fault/bare.lef
+	! cmp -s views/tipton_rdd.lef $(FLOW)/fault/bare.lef
+	if LEF=$(FLOW)/fault/bare.lef $(OPENROAD) tests/abstract/antenna_top.tcl \
+	  > $(FLOW)/fault/antenna_top.log 2>&1; then \
+	  echo "the test top passed an abstract without antenna figures"; exit 1; fi
+	grep -q '^abstract_antenna: FAIL (the 900 um line into acq_channel\[0\] gave 0 violating nets, not 1)' \
+	  $(FLOW)/fault/antenna_top.log
+	echo "the test top failed the abstract without antenna figures, as it must"
+
 .PHONY: global_route route eco finish gds views signoff
 global_route: $(RESULTS)/7_1_global.odb
 route: $(RESULTS)/7_route.odb
@@ -395,6 +416,7 @@ model:
 # Each step runs even when an earlier one failed, and prints its own result line.
 CI_STEPS := mutants check-xprop check-xprop-fault check-latency check-latency-fault check-latency-sizes \
   check-record-end check-reset-rules check-bench-small-mean-fault \
+  check-abstract-antenna check-abstract-antenna-fault \
   place early check-floorplan check-floorplan-fault check-outline check-outline-fault
 ci:
 	@failed=0; \

@@ -317,7 +317,16 @@ have an antenna diode inside the block. ``cfg_araddr[1:0]`` and
 give only their own metal.
 
 The figures were read back by OpenROAD's ``read_lef`` and by KLayout without
-a warning. No chip-level antenna check has been run with them. Inside the
+a warning. In a test top that holds only the abstract (``make
+check-abstract-antenna``, in CI), OpenROAD's ``check_antennas`` sees the gate
+behind an input pin: a 900 um Metal2 line of the top's into
+``acq_channel[0]`` breaks the cumulative ratio (1,648.5 against 200 in its
+verbose report) and a 50 um line into ``acq_channel[1]`` does not, while the
+same top with the abstract's antenna lines removed passes the 900 um line.
+That report shows OpenROAD counting the pin's whole gate area at Metal2,
+whatever layer the figure names, and adding none of the block's partial metal
+area, so it judges such a line more strictly than the figures ask. No other
+chip-level tool has read the figures. Inside the
 block, route 9's GDS passes the sign-off run's antenna item and a stricter
 form of the kit's KLayout antenna deck, in which a diode clears only the
 layers at and above the one it joins on (``make check-antenna-strict``, no

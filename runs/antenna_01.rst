@@ -38,3 +38,20 @@ this record, derives that deck at run time and ran it on route 9's GDS: no marke
 ``make check-antenna-strict-fault`` writes a GDS of one inverter whose input
 carries a 400 um Metal2 line through a Via1, with no diode, and the check
 fails it with 12 markers (Ant.b on Metal2 to TopMetal2, twice each).
+
+A test top then showed what a chip's antenna check makes of the figures
+(``tests/abstract/antenna_top.tcl``, ``make check-abstract-antenna``). The
+abstract alone is placed in an empty top, and two south-edge inputs get a
+straight Metal2 line of the top's. OpenROAD's ``check_antennas -verbose``:
+
+.. code-block:: text
+
+   900 um on acq_channel[0], abstract with figures:     cumulative area ratio 1648.53, required 200.00 (VIOLATED)
+   100 um on acq_channel[0], abstract with figures:     cumulative area ratio 183.33, passes
+   900 um on acq_channel[0], abstract of aefb0f1:        no gate seen, 0 net violations
+
+The ratio is the line's own Metal2 over the pin's gate area of 0.1092 um2,
+counted at Metal2 although the figure names Metal4, with none of the block's
+partial metal area added. The committed test uses 900 um and 50 um, and its
+``-fault`` target removes the antenna lines from a copy of the abstract, which
+then passes the 900 um line and fails the test.

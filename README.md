@@ -108,7 +108,9 @@ them; Sign-off 5 did not finish).
   sign-off's rebuilt item; pin table and integration notes
   (doc/integration.rst). The abstract gives each signal pin's antenna figures
   layer by layer, so that the chip's router and antenna check count the
-  block's metal and gates behind the pin (runs/antenna_01.rst).
+  block's metal and gates behind the pin (runs/antenna_01.rst); in a test top,
+  OpenROAD's antenna check then fails a 900 um line into an input and passes a
+  50 um one (`make check-abstract-antenna`, in CI).
 - The final GDS passes a stricter form of the kit's antenna deck, in which a
   diode clears only the layers at and above the one it joins on
   (`make check-antenna-strict`, in `make signoff` from 2da15f7; no marker over
@@ -236,6 +238,7 @@ kit. `make model` also needs Debian's rumur, which CI does not use.
 | `make views-commit` | copies the built LEF, Liberty and SDC views into views/, which sign-off's rebuilt item compares with the built ones |
 | `make pictures` | doc/layout.png from the routed database and doc/congestion.png from the global-route database |
 | `make pin-table` | doc/pin_table.inc, the pin table of the integration notes, from the placed database (`pin-table-fault`, `abstract-fault` show their checks failing; `abstract-fault` also fails the abstract's antenna figures without the cells' LEF and on a pin cut off from its gate) |
+| `make check-abstract-antenna` | the committed abstract in a test top: OpenROAD's antenna check must fail a 900 um Metal2 line into an input pin and pass a 50 um one (`-fault`: the abstract without its antenna figures must fail) |
 | `make check-antenna-strict` | the kit's KLayout antenna deck, made stricter at run time so that a diode clears only the layers at and above the one it joins on, on the final GDS (`check-antenna-strict-fault` shows it failing on an inverter input on a long Metal2 line) |
 | `make bench` | lock, design and bench checks of the sign-off command |
 | `make check-record-end`, `make check-reset-rules` | a channel filled to its 2^20-word end, and the stated reset rules from a bench top that reaches inside the design, each with a `-fault` target |
