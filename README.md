@@ -115,9 +115,9 @@ them; Sign-off 5 did not finish).
   diode clears only the layers at and above the one it joins on
   (`make check-antenna-strict`, in `make signoff` from 2da15f7; no marker over
   31 rules on route 9).
-- CI: `.ci/run` on a clean clone with an empty HOME passed 15 steps and failed
-  none on 2da15f7, in 17.7 minutes beside a clean build. CI stops at
-  placement, so the post-route flow does not reach it.
+- CI: `.ci/run` on a clean clone with an empty HOME passed 17 steps and failed
+  none on b0da007, in 22 minutes (15 steps on 2da15f7 in 17.7 minutes). CI
+  stops at placement, so the post-route flow does not reach it.
 - Routed layout picture and global-route congestion map of route 9
   (doc/layout.png, doc/congestion.png, `make pictures`).
 
