@@ -3,7 +3,7 @@ CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: check-xprop check-xprop-fault check-xprop-final check-latency check-latency-fault \
   check-latency-sizes check-record-end check-record-end-fault check-reset-rules check-reset-rules-fault \
-  check-bench-small-mean-fault
+  check-bench-small-mean-fault check-bench-idle-fault probe-survivors probe-survivors-fault
 
 check-xprop:
 	scripts/check_xprop.sh
@@ -109,3 +109,40 @@ check-bench-small-mean-fault:
 	  step && /readout ended/ { ended = 1; next } \
 	  ended { found = /^  column [0-9]+: record/; exit } END { exit !found }' $(SMALL_MEAN_FAULT)/narrow.log
 	echo "the bench failed the short mean without its top bit at step 1.0, as it must"
+
+# Two copies of the RTL break an idle value that the interface reference states: one
+# holds rd_rsp_ready low whenever no readout runs, one drives scan_out high in
+# functional mode. The bench must fail each with its own message (test=registers).
+IDLE_FAULT := $(CHECKS_OUT)/idle-fault
+
+check-bench-idle-fault:
+	mkdir -p $(IDLE_FAULT)/ready $(IDLE_FAULT)/scan
+	sed "s/rd_rsp_ready <= ring_count_next != 2'd2;/rd_rsp_ready <= (ring_count_next != 2'd2) \&\& rdo_run;/" \
+	  rtl/rdd_reorder_buffer.sv > $(IDLE_FAULT)/ready/rdd_reorder_buffer.sv
+	sed "s/assign scan_out = '0;/assign scan_out = 8'h01;/" rtl/tipton_rdd.sv > $(IDLE_FAULT)/scan/tipton_rdd.sv
+	for case in "ready rdd_reorder_buffer rd_rsp_ready low while no readout is active" \
+	    "scan tipton_rdd scan_out reads 00000001 in functional mode"; do \
+	  read -r name module message <<< "$$case"; \
+	  ! cmp -s rtl/$$module.sv $(IDLE_FAULT)/$$name/$$module.sv || exit 1; \
+	  files="$(CHECKS_RTL)"; \
+	  if DESIGN_FILES="$${files/rtl\/$$module.sv/$(IDLE_FAULT)/$$name/$$module.sv}" \
+	    BENCH_NAME=bench BENCH_OUT=$(IDLE_FAULT)/$$name BENCH_TESTS=registers scripts/run_bench.sh; then \
+	    echo "the bench passed the copy of $$module"; exit 1; fi; \
+	  grep -q "^BENCH FAIL.*$$message" $(IDLE_FAULT)/$$name/registers.log || exit 1; \
+	  echo "the bench failed the copy of $$module on its idle value, as it must"; \
+	done
+
+# Survivor probe: every output port, cycle by cycle, of each survivor of the last
+# `make mutants` run against the design with no mutant, in every bench run from three
+# starts (tests/survivors/probe.sh). Not a sign-off check; it answers whether a
+# survivor changes a port in a cycle where that port's valid is low.
+probe-survivors:
+	PROBE_OUT=$(CHECKS_OUT)/survivor-probe tests/survivors/probe.sh
+
+# Mutant 3 of the same run (a bit of the column reducer's merged minimum stuck at 0),
+# which the bench catches, must show as a difference at the column port.
+probe-survivors-fault:
+	if PROBE_NUMBERS=3 PROBE_OUT=$(CHECKS_OUT)/survivor-probe-fault tests/survivors/probe.sh; then \
+	  echo "the survivor probe found no difference for a caught mutant"; exit 1; fi
+	grep -q '^  col_data with col_valid high: [1-9]' $(CHECKS_OUT)/survivor-probe-fault/report.txt
+	echo "the survivor probe found caught mutant 3 at the column port, as it must"

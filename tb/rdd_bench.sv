@@ -15,8 +15,8 @@ class rdd_bench;
   task automatic finish_bench();
     if (model_faults != 0)
       fail($sformatf("reference model reported %0d mean or sum out of range", model_faults));
-    $display("bench %s: %0d errors, %0d records, %0d reads, peak %0d outstanding", test_name,
-             errors, received.size(), hub_requests.size(), hub_peak_outstanding);
+    $display("bench %s: %0d errors, %0d records, %0d reads, peak %0d outstanding, %0d idle cycles with rd_rsp_ready checked",
+             test_name, errors, received.size(), hub_requests.size(), hub_peak_outstanding, hub_idle_cycles);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -37,6 +37,10 @@ class rdd_bench;
     int waited;
     ticket = cfg_tickets;
     cfg_tickets++;
+    if (write && address == CMD_GO) begin
+      readout_idle = 0;
+      last_go_ticket = ticket;
+    end
     cfg_queue.push_back('{write, address, data, strobe});
     waited = 0;
     while (cfg_completed <= ticket) begin
@@ -87,6 +91,17 @@ class rdd_bench;
     end
   endtask
 
+  // Reads READOUT_STATUS and marks the block idle for the hub's rd_rsp_ready check when
+  // ACTIVE is low, no GO or ABORT write was queued after this read and no read is
+  // outstanding at the hub.
+  task automatic mark_idle(output logic [31:0] status);
+    int ticket;
+    ticket = cfg_tickets;
+    cfg_read(READOUT_STATUS, status);
+    if (!status[16] && last_go_ticket < ticket && hub_outstanding == 0)
+      readout_idle = 1;
+  endtask
+
   task automatic wait_ns(real time_ns);
     #(time_ns);
     @(posedge bus.clk_cfg);
@@ -95,6 +110,7 @@ class rdd_bench;
   // resets
 
   task automatic pulse_resets(bit core, bit cfg, bit acq, bit pix, real length_ns);
+    readout_idle = 0;
     if (core)
       bus.rst_core_n = 1'b0;
     if (cfg)
@@ -119,6 +135,7 @@ class rdd_bench;
     if (data[31:16] != 16'h5244 || data[3:0] != 4'(BOUNDARIES_PER_WORD))
       fail($sformatf("ID reads 0x%08h", data));
     set_raw_base(6'($urandom_range(63)));
+    mark_idle(data);
   endtask
 
   task automatic set_raw_base(logic [5:0] base);
@@ -397,7 +414,7 @@ class rdd_bench;
     if (hub_outstanding != 0)
       fail($sformatf("readout ended with %0d reads outstanding, %0d not yet presented, rd_rsp_ready low for %0d cycles",
                      hub_outstanding, hub_waiting, hub_refused));
-    cfg_read(READOUT_STATUS, data);
+    mark_idle(data);
     if (data[16])
       fail("READOUT_STATUS.ACTIVE still high after READOUT_DONE");
     expect_register(STATUS, 32'h4, 32'h0, "STATUS.READOUT_ACTIVE after READOUT_DONE");
@@ -1311,6 +1328,10 @@ class rdd_bench;
     wait_ns(1500.0);
     if (hub_outstanding != 0)
       fail($sformatf("%0d reads still outstanding after %s", hub_outstanding, after));
+    begin
+      logic [31:0] status;
+      mark_idle(status);
+    end
     accounted = received.size();
     hub_in_order(3);
     cfg_write(RAW_BASE, {4'b0, raw_base, 22'b0});

@@ -76,6 +76,12 @@ package rdd_bench_pkg;
   longint unsigned hub_responses = 0;
   int              hub_waiting = 0;
   int              hub_refused = 0;
+  // Set once the bench has read READOUT_STATUS.ACTIVE low after the last GO or ABORT
+  // write and after the last reset; the hub then checks rd_rsp_ready high in every
+  // cycle (interface reference, Read request and read data: high while idle).
+  bit              readout_idle = 0;
+  int              last_go_ticket = -1;
+  longint unsigned hub_idle_cycles = 0;
 
   // renderer sink, ready patterns
   localparam int READY_HIGH = 0;

@@ -22,6 +22,7 @@ module rdd_hub (
   bit       tag_busy[64] = '{default: 0};
   int       reset_edges = 0;
   logic     held_valid = 0;
+  logic     idle_ready_low = 0;
   logic [27:0] held_address = '0;
   logic [5:0]  held_tag = '0;
   int          last_tag = -1;
@@ -46,6 +47,7 @@ module rdd_hub (
         fail("rd_req_valid high during rst_core_n");
       if (reset_edges > 0 && rd_rsp_ready)
         fail("rd_rsp_ready high during rst_core_n");
+      readout_idle = 0;
       pending.delete();
       for (int tag = 0; tag < 64; tag++)
         tag_busy[tag] = 0;
@@ -57,6 +59,17 @@ module rdd_hub (
     end else begin
       bit slot_free;
       reset_edges <= 0;
+
+      // rd_rsp_ready is high while no readout is active (interface reference)
+      if (readout_idle)
+        hub_idle_cycles++;
+      if (readout_idle && !rd_rsp_ready) begin
+        if (!idle_ready_low)
+          fail("rd_rsp_ready low while no readout is active");
+        idle_ready_low <= 1'b1;
+      end else begin
+        idle_ready_low <= 1'b0;
+      end
 
       // request stability while not accepted
       if (held_valid && (!rd_req_valid || rd_req_addr != held_address || rd_req_tag != held_tag))

@@ -156,6 +156,21 @@ module tipton_rdd_tb;
     end
   end
 
+  // scan_out is low in functional mode (interface reference, Ports); checked at every
+  // clk_core edge once the first reset has been applied
+  bit scan_checked = 0;
+  bit scan_high = 0;
+  always @(negedge rst_core_n) scan_checked <= 1'b1;
+  always @(posedge clk_core) begin
+    if (scan_checked && !test_mode && scan_out !== '0) begin
+      if (!scan_high)
+        fail($sformatf("scan_out reads %b in functional mode", scan_out));
+      scan_high <= 1'b1;
+    end else begin
+      scan_high <= 1'b0;
+    end
+  end
+
   int pix_cycle = 0;
   always @(posedge clk_pix) begin
     pix_cycle <= pix_cycle + 1;
