@@ -415,7 +415,7 @@ model:
 
 # Each step runs even when an earlier one failed, and prints its own result line.
 CI_STEPS := mutants probe-survivors probe-survivors-fault check-xprop check-xprop-fault check-latency check-latency-fault check-latency-sizes \
-  check-record-end check-reset-rules check-bench-small-mean-fault check-bench-idle-fault \
+  check-record-end check-reset-rules check-bench-small-mean-fault check-bench-idle-fault check-bench-core-reset-fault \
   check-abstract-antenna check-abstract-antenna-fault \
   place early check-floorplan check-floorplan-fault check-outline check-outline-fault
 ci:

@@ -3,7 +3,7 @@ CHECKS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 .PHONY: check-xprop check-xprop-fault check-xprop-final check-latency check-latency-fault \
   check-latency-sizes check-record-end check-record-end-fault check-reset-rules check-reset-rules-fault \
-  check-bench-small-mean-fault check-bench-idle-fault probe-survivors probe-survivors-fault
+  check-bench-small-mean-fault check-bench-idle-fault check-bench-core-reset-fault probe-survivors probe-survivors-fault
 
 check-xprop:
 	scripts/check_xprop.sh
@@ -146,3 +146,22 @@ probe-survivors-fault:
 	  echo "the survivor probe found no difference for a caught mutant"; exit 1; fi
 	grep -q '^  col_data with col_valid high: [1-9]' $(CHECKS_OUT)/survivor-probe-fault/report.txt
 	echo "the survivor probe found caught mutant 3 at the column port, as it must"
+
+# The bench counts column records taken while rst_core_n is low, with a fall in the
+# same time step as a clk_pix edge counted after that edge. A copy of the RTL whose
+# output FIFO read side and skid register ignore rst_core_n must fail that count
+# in test=reset_min.
+CORE_RESET_FAULT := $(CHECKS_OUT)/core-reset-fault
+
+check-bench-core-reset-fault:
+	mkdir -p $(CORE_RESET_FAULT)
+	sed -e "s/    .rd_rst_n(rst_fifo_pix_n),/    .rd_rst_n(rst_pix_n),/" \
+	  -e "s/always_ff @(posedge clk_pix or negedge rst_fifo_pix_n) begin/always_ff @(posedge clk_pix or negedge rst_pix_n) begin/" \
+	  -e "s/    if (!rst_fifo_pix_n) begin/    if (!rst_pix_n) begin/" rtl/rdd_output.sv > $(CORE_RESET_FAULT)/rdd_output.sv
+	test "$$(diff rtl/rdd_output.sv $(CORE_RESET_FAULT)/rdd_output.sv | grep -c '^>')" = 3
+	files="$(CHECKS_RTL)"; \
+	if DESIGN_FILES="$${files/rtl\/rdd_output.sv/$(CORE_RESET_FAULT)/rdd_output.sv}" \
+	  BENCH_NAME=bench BENCH_OUT=$(CORE_RESET_FAULT) BENCH_TESTS=reset_min scripts/run_bench.sh; then \
+	  echo "the bench passed an output FIFO that ignores rst_core_n"; exit 1; fi
+	grep -q '^BENCH FAIL.*more than one column record delivered during rst_core_n' $(CORE_RESET_FAULT)/reset_min.log
+	echo "the bench failed the output FIFO that ignores rst_core_n, as it must"

@@ -144,10 +144,15 @@ module tipton_rdd_tb;
   end
 
   // The output FIFO empties when rst_core_n falls, so at most the record
-  // already in the column port register can still be taken.
+  // already in the column port register can still be taken. A fall in the same
+  // time step as a clk_pix edge counts as after that edge: rst_core_late follows
+  // rst_core_n 1 ps later, so the edge's transfer and the record that the edge
+  // loads into the port register belong to the time before the reset.
   int core_reset_records = 0;
+  logic rst_core_late;
+  always @(rst_core_n) rst_core_late <= #0.001 rst_core_n;
   always @(posedge clk_pix) begin
-    if (rst_core_n) begin
+    if (rst_core_late !== 1'b0) begin
       core_reset_records <= 0;
     end else if (col_valid && col_ready && rst_pix_n) begin
       core_reset_records <= core_reset_records + 1;
