@@ -91,16 +91,14 @@ class rdd_bench;
     end
   endtask
 
-  // Reads READOUT_STATUS and marks the block idle for the hub's rd_rsp_ready check when
-  // ACTIVE is low, no GO or ABORT write was queued after this read and no read is
-  // outstanding at the hub.
-  task automatic mark_idle(output logic [31:0] status);
-    int ticket;
-    ticket = cfg_tickets;
-    cfg_read(READOUT_STATUS, status);
-    if (!status[16] && last_go_ticket < ticket && hub_outstanding == 0)
+  // Marks the block idle for the hub's rd_rsp_ready check, after a read of
+  // READOUT_STATUS with ACTIVE low whose ticket is at least 'ticket', when no GO or
+  // ABORT write was queued after that ticket and no read is outstanding at the hub.
+  // It adds no access, so the bench's timing is that of the runs before the check.
+  function automatic void mark_idle(int ticket);
+    if (last_go_ticket < ticket && hub_outstanding == 0)
       readout_idle = 1;
-  endtask
+  endfunction
 
   task automatic wait_ns(real time_ns);
     #(time_ns);
@@ -135,7 +133,8 @@ class rdd_bench;
     if (data[31:16] != 16'h5244 || data[3:0] != 4'(BOUNDARIES_PER_WORD))
       fail($sformatf("ID reads 0x%08h", data));
     set_raw_base(6'($urandom_range(63)));
-    mark_idle(data);
+    // no GO since the reset, so no readout is active
+    mark_idle(0);
   endtask
 
   task automatic set_raw_base(logic [5:0] base);
@@ -410,11 +409,15 @@ class rdd_bench;
                                 input bit records_lost = 0);
     logic [31:0] data;
     real limit;
+    int ticket;
     wait_register(EVENTS, READOUT_DONE, READOUT_DONE, timeout_ns, "end of readout");
     if (hub_outstanding != 0)
       fail($sformatf("readout ended with %0d reads outstanding, %0d not yet presented, rd_rsp_ready low for %0d cycles",
                      hub_outstanding, hub_waiting, hub_refused));
-    mark_idle(data);
+    ticket = cfg_tickets;
+    cfg_read(READOUT_STATUS, data);
+    if (!data[16])
+      mark_idle(ticket);
     if (data[16])
       fail("READOUT_STATUS.ACTIVE still high after READOUT_DONE");
     expect_register(STATUS, 32'h4, 32'h0, "STATUS.READOUT_ACTIVE after READOUT_DONE");
@@ -1319,19 +1322,21 @@ class rdd_bench;
   // Ends every traffic, then acquires and reads out a short record.
   task automatic recover(string after);
     int channel;
+    int ticket;
+    int errors_before;
     front_end_idle();
     front_recording = 0;
     roll_state = ROLL_NONE;
     sink_mode = READY_HIGH;
     cfg_write(CTRL, 32'h0);
+    ticket = cfg_tickets;
+    errors_before = errors;
     wait_register(READOUT_STATUS, 32'h10000, 32'h0, 50000.0, {"readout end after ", after});
     wait_ns(1500.0);
     if (hub_outstanding != 0)
       fail($sformatf("%0d reads still outstanding after %s", hub_outstanding, after));
-    begin
-      logic [31:0] status;
-      mark_idle(status);
-    end
+    if (errors == errors_before)
+      mark_idle(ticket);
     accounted = received.size();
     hub_in_order(3);
     cfg_write(RAW_BASE, {4'b0, raw_base, 22'b0});
