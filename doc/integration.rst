@@ -241,12 +241,18 @@ Known limitations
 
 - The ACQ gate's clock arrives 0.149 ns before its plan at slow, inside the
   0.15 ns tolerance by 1 ps (runs/route_9_clock_detours.rst).
-- Mutants: the bench catches 24 of 30 against a bar of 26.
+- clk_core insertion is 2.666 ns against 2.7 ns at slow, 34 ps of margin. A
+  change to the routing of clk_core or clk_acq can move it or the ACQ gate's
+  arrival past its limit.
+- Mutants: the bench catches 24 of 30 against a bar of 26. The six
+  survivors change no output port in any cycle of any bench run
+  (runs/mutants_01.rst).
 - The core grid has no Metal5 straps (specification, Power grid). The block's
   IR drop was judged with the supply at the TopMetal2 crossings described
   under Power.
-- The block is not signed off. The README gives the verdict of the last
-  whole sign-off run and every open item.
+- The block is not signed off. Release 1.0 is made from route 9 with the
+  mutants check open; the README and the release notes give the verdicts of
+  the whole sign-off run and the release run, and every open item.
 
 Views
 -----

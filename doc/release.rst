@@ -1,31 +1,41 @@
-tipton-rdd release 1.0 candidate
-================================
+tipton-rdd release 1.0
+======================
 
-Release 1.0 is not made. The candidate below has had a whole sign-off run and
-a release run, and the release run allows nothing open, while the mutants
-check is open. These notes give what a release would hand over and what
-stands in its way.
+Release 1.0 is commit 628a224, with the layout of route 9. It is **not signed
+off**: the sign-off command's whole run says SIGNOFF OPEN and its release run
+SIGNOFF FAIL, both on one open item, the mutants check (24 of 30 mutants caught
+against a bar of 26). Every other check of the command passes. The project's
+checks passed: those that ``make signoff`` runs on the final layout in clean
+build 2 (runs/clean_02.rst; none of them reads the bench), and those of CI on
+628a224 (21 of 21). Later commits change only these notes, the README, the
+integration notes and runs/.
 
-Candidate
----------
+Release
+-------
 
 ==========================  ===================================================================
 item                        value
 ==========================  ===================================================================
-RTL                         frozen at ba4365e
-flow                        333669a (ECO stage with detour repeaters)
-committed views             3ed5e51 (LEF with antenna figures, Liberty and SDC in views/)
+release commit              628a224
+RTL                         frozen at ba4365e, unchanged since
+flow and constraints        333669a (ECO stage with detour repeaters), unchanged since
+committed views             3ed5e51 (LEF with antenna figures, Liberty and SDC in views/),
+                            unchanged since
+bench                       628a224 (idle values of rd_rsp_ready and scan_out checked in
+                            every cycle, from 068be39)
 layout                      route 9 (runs/route_9_clock_detours.rst), 8 threads
-whole sign-off run          Sign-off 6: SIGNOFF OPEN, 29 checks passed, mutants open
-release run                 SIGNOFF FAIL at 3ed5e51, 30 checks passed, mutants failed
-                            (runs/release_02.rst; the same at cc16169, runs/release_01.rst)
+whole sign-off run          Sign-off 7: SIGNOFF OPEN, 30 checks passed, mutants open
+                            (runs/signoff_03.rst)
+release run                 SIGNOFF FAIL, 30 checks passed, mutants failed (runs/release_03.rst;
+                            the same at 3ed5e51 and cc16169, runs/release_02.rst, release_01.rst)
 ==========================  ===================================================================
 
 Figures
 -------
 
-From Sign-off 6 and the project's checks on route 9; the README gives every
-target with its limit.
+From Sign-off 6 and the project's checks on route 9; the sign-off figures
+among them are equal in Sign-off 7 at 628a224 (runs/signoff_03.rst). The
+README gives every target with its limit and run.
 
 ==============================================  ==================================================
 figure                                          value
@@ -48,25 +58,58 @@ placed cells (fill left out)                    77,350
 die                                             2,782.08 x 1,391.04 um
 ==============================================  ==================================================
 
-Open items
+Open item
+---------
+
+- Mutants: 24 of 30 caught against a bar of 26 (control 16 of 20, passing),
+  the figure of every run on the frozen RTL. The six survivors (11, 22,
+  24, 27, 29, 30) change no output port in any cycle, valid or not, in any
+  bench run from three starts (``make probe-survivors``); three break stated
+  reset rules that ``make check-reset-rules`` holds, and the other three are
+  argued unobservable in tests/cases. The command leaves each survivor
+  undecided: its proof runs under a 20 s CPU limit, which ``patience`` did not
+  raise (runs/mutants_01.rst), so the pending row's reason starts with
+  'tool:'. The design and the layout may not change to remove a mutant, and
+  the release bars allow nothing open, so the release run fails.
+
+Weaknesses
 ----------
 
-- Mutants: 24 of 30 caught against a bar of 26 (signoff/pending gives each
-  survivor's argument). The release bars allow no open item.
+- clk_core insertion is 2.666 ns against 2.7 ns, 34 ps of margin, and the ACQ
+  gate arrives 0.149 ns before its plan against a tolerance of 0.15 ns, 1 ps
+  of margin. Both are met on route 9, and a change to the routing of clk_core
+  or clk_acq can move either past its limit.
+- ``cfg_irq`` is checked by the bench at nine places, not in every cycle.
+- The README lists the other weaknesses, and the integration notes (Known
+  limitations) the limits that a chip must respect.
 
-Departures and limitations are listed in the README and in the integration
-notes (Known limitations).
+Views
+-----
 
-Built views
------------
+Committed in views/ (from 3ed5e51) and compared with the built ones by the
+sign-off command's rebuilt item (10 of 10 in the release run):
 
-The LEF, Liberty and SDC views are committed in views/ and compared with the
-built ones by sign-off's rebuilt item. The GDS, netlists and SPEF are built,
-not committed; ``make release-files`` printed these sizes and SHA-256 sums for
-the build of route 9 that the release runs judged. The GDS stream and the SPEF
-files carry their build time, so another build gives other sums for them;
-clean build 2 gave the same netlists and SPEF files that differ only in their
-``*DATE`` line.
+==============================  ==========  ================================================================
+file                            bytes       SHA-256
+==============================  ==========  ================================================================
+tipton_rdd.lef                  213,224     f76047ca9cb0e3a2529f9b9a789fd81f5018da8e1e1f20a9ffaedfc76f101a26
+tipton_rdd_slow.lib             308,803     7d21e0bd32fdef9dc4aa8fd67bee61fb0afd5c3a8282216f904a8751e2ee7c1d
+tipton_rdd_typ.lib              308,803     7e2cf77b3f1c374898c06faad3e88053238054b6baac348a025c42ec26af80db
+tipton_rdd_fast.lib             308,807     4786a217fd73f68411180a37657a060a1bc34b8bb914c7d35a582de0bb3be71a
+tipton_rdd_func_slow.sdc        89,901      8c9339daa09ec4bd424ec9284ae5e68713999dc65bbd60ae88970dd03bfee6cb
+tipton_rdd_func_typ.sdc         89,843      2051b179e133fd5cbb7517a3ac3aa6846f754d44ab03ae4efd2e527c9bdfd1c0
+tipton_rdd_func_fast.sdc        89,844      f071c074d41144118ef82181b8bbf89e52d2ab16754c6f8451e01660f815d9d7
+tipton_rdd_shift_slow.sdc       92,575      99e1f6fcf81300a8483688121118e27affae976425d5f24feb14c8490fad675e
+tipton_rdd_shift_typ.sdc        92,512      dcee4d1183cd1d65de45e33e1d9ff69594e7c53a4268e3fec4dd7a7391585684
+tipton_rdd_shift_fast.sdc       92,513      419baa0a25aeb47855602a40bcdac38c8a251932ffc0b4ab3d9bab243ad77684
+==============================  ==========  ================================================================
+
+The GDS, netlists and SPEF are built, not committed. These are the sizes and
+SHA-256 sums of the build of route 9 that the release run judged, as
+``make release-files`` prints them. The GDS stream and the SPEF files carry
+their build time, so another build gives other sums for them; clean build 2
+gave the same netlists, and SPEF files that differ only in their ``*DATE``
+line.
 
 ====================  ============  ================================================================
 file                  bytes         SHA-256
@@ -88,4 +131,7 @@ sign-off command and the project's checks. From a clean checkout of 3ed5e51,
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` took 149 minutes and rebuilt
 route 9 exactly: the same netlists and views, the same verdict and the same
 recorded figures (runs/clean_02.rst; 178 minutes from 08041a2 beside other
-runs, runs/clean_01.rst).
+runs, runs/clean_01.rst). No file that the flow reads has changed since
+3ed5e51. On that build, ``signoff run signoff/tipton_rdd.toml --release``
+repeats the release run, and ``make probe-survivors`` after ``make mutants``
+repeats the survivor probe.

@@ -220,3 +220,27 @@ record, linked in the first column.
      - 0
      - 0
      - 2,169,917
+   * - :doc:`mutants_01`, ac24544 to 068be39
+     - mutants runs (patience, idle-value checks) and the survivor probe
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - :doc:`signoff_03`, 628a224, route 9
+     - whole sign-off run, Sign-off 7 (release 1.0)
+     - +0.090
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2,169,917
+   * - :doc:`release_03`, 628a224, route 9
+     - release run (release 1.0)
+     - +0.090
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2,169,917

@@ -64,8 +64,12 @@ checked neither in every cycle. From 068be39 it does:
 - ``rd_rsp_ready`` is high while no readout is active (section Read request
   and read data). The hub checks it at every clk_core edge once the bench
   has read READOUT_STATUS.ACTIVE low with no GO or ABORT write queued after
-  that read, no read outstanding and no reset since. The bench runs now check
-  it in 1,120 (registers) to 542,480 (level2) idle cycles each.
+  that read, no read outstanding and no reset since. The bench runs check it
+  in 1,120 (registers) to 542,488 (level2) idle cycles each. At 068be39 the
+  check added a register read after each reset and recovery, which moved the
+  runs' timing; from 628a224 it uses the reads that the bench already made,
+  and every bench run prints what it printed at ac24544 (runs/release_03.rst
+  gives what the moved timing did).
 - ``scan_out`` is low in functional mode (section Ports). The bench checks it
   at every clk_core edge from the first reset on.
 
@@ -124,6 +128,7 @@ run                                               mutants        control
 release run 2, 3ed5e51 (bench of ac24544)         24 of 30       16 of 20
 ``--only mutants`` with patience = 6, ac24544      24 of 30       16 of 20
 ``make mutants`` at 068be39 (idle-value checks)    24 of 30       16 of 20
+release run 3, 628a224 (release 1.0)              24 of 30       16 of 20
 ================================================  =============  ===========
 
 The ``make mutants`` run at 068be39 passed lock, design, bench (17 of 17,

@@ -11,12 +11,24 @@ four regional clock gates on planned trunks, and two modes (func and shift).
 
 ![routed layout](doc/layout.png)
 
-The block is not signed off. The RTL is frozen at ba4365e. Its routed layout,
-route 9 (runs/route_9_clock_detours.rst), has had a whole sign-off run with
-`--record`, Sign-off 6, which says **SIGNOFF OPEN**. Twenty-nine checks pass,
-timing, DRC, LVS and IR drop among them, and the only open item is mutants (24
-of 30 caught against 26), which stands in signoff/pending. Every project check
-passes on it.
+**Release 1.0 (commit 628a224, layout route 9) is not signed off.** The
+sign-off command's whole run on it says **SIGNOFF OPEN** and its release run
+**SIGNOFF FAIL**, both on one item: the mutants check catches 24 of 30
+mutants against a bar of 26. The six survivors change no output port in any
+cycle of any bench run, the command leaves each undecided under a 20 s proof
+limit that its patience setting does not raise, and the design may not change
+to remove a mutant, so the item stays in signoff/pending as a 'tool:' row
+(runs/mutants_01.rst). Every other check of the command passes, timing, DRC,
+LVS and IR drop among them, and so does every project check (on the final
+layout in clean build 2, and in CI on 628a224). doc/release.rst gives the
+release notes.
+
+The RTL is frozen at ba4365e. Its routed layout, route 9
+(runs/route_9_clock_detours.rst), had a whole sign-off run with `--record`,
+Sign-off 6, whose figures the table below gives. The whole run at 628a224,
+Sign-off 7 (runs/signoff_03.rst), and the release run 3 (runs/release_03.rst)
+judged the same layout with the bench of 628a224; 103 of Sign-off 7's 104
+figures equal Sign-off 6's, the RTL simulation time aside.
 
 ## Targets and results
 
@@ -44,7 +56,7 @@ Sign-off 6 judged, built by the flow of 08041a2.
 | static IR drop | 2.5% per rail | 0.057% VDD, 0.051% VSS (supply at the TopMetal2 crossings, 63.6 mW at the workload, typical corner) | Sign-off 6, route 9 |
 | DC electromigration | the kit's DC limits | 0.126 of the DC limit at worst (VSS, Metal1) | `make check-em`, route 9 |
 | DRC, LVS | clean | no DRC marker (862 KLayout rules), LVS 13 of 13 items | Sign-off 6, route 9 |
-| mutants caught | 26 of 30 at least | 24 of 30, **missed** | Sign-off 6 (draw of ba4365e) |
+| mutants caught | 26 of 30 at least | 24 of 30, **missed** | Sign-off 6 (draw of ba4365e); the same at 068be39 and 628a224 (runs/mutants_01.rst, runs/release_03.rst) |
 | instances | about 63,000 at the floorplan and about 75,000 routed (plan); about 31,000 as placed (requirements' estimate) | 63,268 at the floorplan; 77,350 placed on route 9, fill left out | place_07, c311df1; Sign-off 6 |
 
 The planned size is that of the full-size netlist at BOUNDARIES_PER_WORD = 4,
@@ -65,7 +77,7 @@ and a die of 2,782.08 x 1,391.04 um (die_area_um2 3,869,985).
 
 Each class was fixed at the cause read from its paths and layout, and runs/
 gives each run's record. Sign-off 1 judged placement 6's netlist (before the
-freeze); Sign-offs 2 to 6 judged the frozen netlist (runs/README.rst lists
+freeze); Sign-offs 2 to 7 judged the frozen netlist (runs/README.rst lists
 them; Sign-off 5 did not finish).
 
 | class | sign-off 1 (placement 6) | sign-off 2 (route 5) | sign-off 6 (route 9) | what fixed it |
@@ -115,23 +127,30 @@ them; Sign-off 5 did not finish).
   diode clears only the layers at and above the one it joins on
   (`make check-antenna-strict`, in `make signoff` from 2da15f7; no marker over
   31 rules on route 9).
-- CI: `.ci/run` on a clean clone with an empty HOME passed 17 steps and failed
-  none on b0da007, in 22 minutes (15 steps on 2da15f7 in 17.7 minutes). CI
-  stops at placement, so the post-route flow does not reach it.
+- CI: `.ci/run` on a clean clone with an empty HOME passed 21 steps and failed
+  none on 628a224, in 28 minutes, the survivor probe and the bench's new
+  fault targets among them (17 of 17 on b0da007 in 22 minutes; on 138ff10 it
+  failed `check-reset-rules`, runs/release_03.rst). CI stops at placement, so
+  the post-route flow does not reach it.
 - Routed layout picture and global-route congestion map of route 9
   (doc/layout.png, doc/congestion.png, `make pictures`).
 
 ### Open
 
-- Mutants, the one row of signoff/pending: 24 of 30 caught against a bar of 26.
-  The six survivors change no port in any sequence found. Three of them (11,
-  22, 29) break reset rules that the specification states, and
-  `make check-reset-rules` catches each from a bench top that reaches inside the design,
-  which the mutants run cannot count. 24 and 30 are argued unobservable and 27
-  reloads a flop before any use (tests/cases); the command proves none of them
-  equivalent.
-- Release 1.0: the release run fails on the mutants item alone, so no release
-  has been made.
+- Mutants, the one row of signoff/pending: 24 of 30 caught against a bar of
+  26 (control 16 of 20, passing). The six survivors (11, 22, 24, 27, 29, 30)
+  change no output port in any cycle, valid or not, at any of 7.4 million
+  port-clock edges of the 11 bench runs from three starts
+  (`make probe-survivors`, in CI with a fault target). Three of them (11, 22,
+  29) break reset rules that the specification states, and
+  `make check-reset-rules` catches each from a bench top that reaches inside
+  the design, which the mutants run cannot count. 24 and 30 are argued
+  unobservable and 27 reloads a flop before any use (tests/cases). The command
+  leaves each survivor undecided: its proof runs under `prlimit --cpu=20`, and
+  a run with `patience = 6` gave the same limits, empty proof logs and the
+  same count (runs/mutants_01.rst), so the row's reason starts with 'tool:'.
+  The probe, the reset-rule bench and the cases stand in for the proofs.
+- Release 1.0 is made (below) but not signed off, because of that item.
 
 ### Departures from the plan
 
@@ -148,6 +167,21 @@ them; Sign-off 5 did not finish).
 
 ### Weaknesses found and answered
 
+- The interface reference states two values that outputs hold while idle,
+  and the bench checked neither in every cycle: `rd_rsp_ready` high while no
+  readout is active, and `scan_out` low in functional mode. From 068be39 the
+  bench checks both at every clk_core edge, and `make check-bench-idle-fault`
+  (in CI) shows a copy of the RTL breaking each failing it. The mutants count
+  did not change (runs/mutants_01.rst). From 628a224 the check adds no
+  register access, so every bench run prints what it printed before.
+- The bench's count of column records taken while rst_core_n is low counted
+  the transfer at a clk_pix edge in the same time step as the reset's fall as
+  taken during the reset. The extra register reads of 068be39 brought such a
+  coincidence about in gatesim's seed-3 start of test=reset_min, and the whole
+  and release runs at 1151ba4 failed gatesim on it (runs/release_03.rst). From
+  138ff10 a fall in the same time step counts as after the edge, and
+  `make check-bench-core-reset-fault` (in CI) shows the count failing a copy
+  of the RTL whose output FIFO ignores rst_core_n.
 - The bench was listed as reading no step-1.0 column of a sample of 128 or
   more, so that a short mean without its top bit could pass it. The first
   readout of test=narrow, of step 1.0 over 2,048 columns, has such samples
@@ -162,6 +196,19 @@ them; Sign-off 5 did not finish).
 
 ### Weaknesses found and not yet answered
 
+- Two clock figures are met by small margins on route 9: clk_core insertion
+  is 2.666 ns against 2.7 ns (34 ps) and the ACQ gate arrives 0.149 ns before
+  its plan against a tolerance of 0.15 ns (1 ps). A change to the routing of
+  clk_core or clk_acq can move either past its limit.
+- `make check-reset-rules` needs r1_tail_valid loaded at some clk_core reset
+  of test=resets, and it is loaded at 1 of the 5. The extra register reads of
+  068be39 moved that reset so that none met it, and the check failed in CI at
+  138ff10 (runs/release_03.rst); 628a224 restored the bench's timing. Any
+  change of the bench's timing can lose that reset again, and the check then
+  fails, as it must, rather than passing.
+- The bench checks `cfg_irq` at nine places, not in every cycle, because it
+  sees EVENTS only through register reads. The survivor probe shows that no
+  survivor changes `cfg_irq`.
 - The ECO stage's own timing view differed from sign-off's by up to 0.05 ns
   either way once its changed nets were routed, which is why it repairs to a
   0.1 ns setup margin and runs twice.
@@ -196,15 +243,16 @@ add to `make signoff`, passed in the same clone at 40cba6a. An earlier clean
 build, of 08041a2, took 178 minutes beside other runs and rebuilt route 9 the
 same way (runs/clean_01.rst).
 
-The release run (`signoff run signoff/tipton_rdd.toml --release`) on route 9
-says **SIGNOFF FAIL**: at 3ed5e51, with the abstract's antenna figures, 30
-checks passed, the committed run record and the rebuilt views among them, and
-the mutants check failed, since the release bars allow nothing open
-(runs/release_02.rst; runs/release_01.rst gave the same at cc16169). Its one
-miss is the open item above: 24 of 30 mutants caught against 26, the six
-survivors unobservable at the ports in every sequence found. Release 1.0 is
-therefore not made; doc/release.rst gives the candidate's commit, figures,
-open items and the sizes and checksums of its uncommitted views.
+Release 1.0 is commit 628a224: RTL of ba4365e, flow and constraints of
+333669a, views of 3ed5e51, bench of 628a224, layout route 9. It is **not
+signed off**. The whole sign-off run on it (runs/signoff_03.rst) says
+**SIGNOFF OPEN**, with 30 checks passed and mutants open, and the release run
+(`signoff run signoff/tipton_rdd.toml --release`, runs/release_03.rst) says
+**SIGNOFF FAIL**, with 30 checks passed and mutants failed, since the release bars allow nothing open.
+The one miss is the mutants item above. Release runs 1 and 2 (cc16169,
+3ed5e51) gave the same. doc/release.rst gives the release notes: commits,
+figures, the open item, the views with their sizes and checksums, and how to
+rebuild.
 
 ## Layout of the repository
 
@@ -232,7 +280,7 @@ kit. `make model` also needs Debian's rumur, which CI does not use.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run` calls it): bench with coverage and mutants, four-state and latency checks, synthesis and placement, the early sign-off run, floorplan and outline checks, each with its failing demonstration |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): bench with coverage and mutants, the survivor probe, four-state and latency checks, synthesis and placement, the early sign-off run, floorplan and outline checks, each with its failing demonstration |
 | `make place`, `make stitch`, `make cts`, `make global_route`, `make route`, `make eco` | the flow up to each stage, each writing a database under build/flow/results |
 | `make gds`, `make views` | the GDS, and the LEF, Liberty and SDC views at each corner, each corner and mode in its own session |
 | `make views-commit` | copies the built LEF, Liberty and SDC views into views/, which sign-off's rebuilt item compares with the built ones |
@@ -242,6 +290,9 @@ kit. `make model` also needs Debian's rumur, which CI does not use.
 | `make check-antenna-strict` | the kit's KLayout antenna deck, made stricter at run time so that a diode clears only the layers at and above the one it joins on, on the final GDS (`check-antenna-strict-fault` shows it failing on an inverter input on a long Metal2 line) |
 | `make bench` | lock, design and bench checks of the sign-off command |
 | `make check-record-end`, `make check-reset-rules` | a channel filled to its 2^20-word end, and the stated reset rules from a bench top that reaches inside the design, each with a `-fault` target |
+| `make check-bench-idle-fault` | copies of the RTL with `rd_rsp_ready` low while idle and with `scan_out` high in functional mode; the bench must fail each |
+| `make check-bench-core-reset-fault` | a copy of the RTL whose output FIFO ignores rst_core_n; the bench must fail its count of records taken during that reset |
+| `make probe-survivors` | after `make mutants`: every output port of each survivor traced cycle by cycle against the design with no mutant, in every bench run from three starts; not a sign-off check (`-fault`: caught mutant 3 must differ) |
 | `make gate-slacks` | each regional gate enable's setup and hold slack in both modes at every corner, from the whole sign-off run |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | the whole flow from a clean checkout, the sign-off command on the result (`SIGNOFF_FLAGS=--record` to record it), then the project's own checks on the final netlist and layout |
