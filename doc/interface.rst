@@ -303,7 +303,11 @@ no strobe set changes nothing, except that any write clears ROLL_OVERRUNS. Unmap
 every response is OKAY.
 
 A write is performed once both its address and its data have been accepted, in
-either order or in the same cycle, and its response follows. Reads and writes
+either order or in the same cycle, and its response follows. It is performed at
+the clk_cfg edge after the later of the two acceptances, or, while an earlier
+response still waits for ``cfg_bready``, at the edge after that response is
+taken. The register takes its new value at that edge, and ``cfg_bvalid`` rises
+with it. Reads and writes
 are answered in the order in which they were accepted within each channel. When
 the readies rise is not specified, and a manager must not depend on it.
 
@@ -334,11 +338,12 @@ Offset   Name                Access  Reset       Reset by
 0x38     ROLL_OVERRUNS       RO      0           rst_cfg_n, rst_core_n, any write
 0x40+4c  WORD_COUNT_c        RO      0           rst_core_n, rst_acq_n, a start
 0x50+4c  BLOCK_COUNT_c       RO      0           rst_core_n, rst_acq_n, a start
-0x60     ID                  RO      0x52440004  (constant)
+0x60     ID                  RO      0x52440014  (constant)
 =======  ==================  ======  ==========  ====================================
 
-Reserved bits read 0 and ignore writes. The ID value is given for the default
-``BOUNDARIES_PER_WORD`` of 4, which its bits 3:0 report.
+Reserved bits read 0 and ignore writes. The ID value is given for release 1.1 and
+the default ``BOUNDARIES_PER_WORD`` of 4, which its bits 3:0 report. Release 1.0
+reads 0x52440004.
 
 .. list-table::
    :header-rows: 1
@@ -392,14 +397,20 @@ Reserved bits read 0 and ignore writes. The ID value is given for the default
    * - EVENTS
      - 5
      - RECORD_FULL. A channel's word count reached 2^20.
+   * - EVENTS
+     - 6
+     - WIDTH_IGNORED, from release 1.1. A ROLL_WIDTH write was ignored because
+       CTRL.RUN was 1. Release 1.0 reads 0 here.
    * - IRQ_ENABLE
-     - 5:0
-     - Enable of each EVENTS bit onto ``cfg_irq``.
+     - 6:0
+     - Enable of each EVENTS bit onto ``cfg_irq``. Bit 6 is implemented from
+       release 1.1, and release 1.0 reads it as 0.
    * - ROLL_WIDTH
      - 15:0
      - Roll column width W in words. A write that would store 0 or 1 stores 2.
-       A write while CTRL.RUN is 1 is ignored, because clk_acq takes the value
-       at a start without a synchronizer.
+       A write performed while CTRL.RUN is 1 is ignored and sets
+       EVENTS.WIDTH_IGNORED, because clk_acq takes the value at a start without
+       a synchronizer.
    * - RAW_BASE
      - 27:22
      - Base of the raw record in the hub. Bits 21:0 read 0.
@@ -452,8 +463,14 @@ Reserved bits read 0 and ignore writes. The ID value is given for the default
      - 26:24
      - Published level-2 blocks, 0 to 4.
    * - ID
-     - 31:16, 3:0
-     - 0x5244 and ``BOUNDARIES_PER_WORD``.
+     - 31:16
+     - 0x5244.
+   * - ID
+     - 7:4
+     - Revision. 1 from release 1.1, 0 in release 1.0.
+   * - ID
+     - 3:0
+     - ``BOUNDARIES_PER_WORD``.
 
 Response times
 ~~~~~~~~~~~~~~
@@ -529,7 +546,23 @@ Where requests meet
        and STARTING falls.
    * - ROLL_WIDTH written while STARTING or RUNNING
      - The write is ignored and the register keeps its value, because CTRL.RUN
-       is 1. Write the width while stopped.
+       is 1. From release 1.1 the write sets EVENTS.WIDTH_IGNORED at the edge at
+       which it is performed, and ``cfg_irq`` follows one edge later if
+       IRQ_ENABLE bit 6 is set. Write the width while stopped.
+   * - ROLL_WIDTH written while stopped
+     - The width is taken and WIDTH_IGNORED is unchanged.
+   * - ROLL_WIDTH written with no byte strobe set
+     - The register keeps its value. From release 1.1 the write still sets
+       WIDTH_IGNORED if CTRL.RUN is 1, because the rule looks only at RUN.
+   * - ROLL_WIDTH written while rst_core_n or rst_acq_n clears RUN
+     - CTRL.RUN falls one clk_cfg cycle after the reset is seen through the
+       clk_cfg synchronizer. A write performed before that edge is ignored and,
+       from release 1.1, sets WIDTH_IGNORED. A write performed after it is taken
+       without the bit, and so is every write while the reset lasts. Which side
+       of the edge a write near the assertion falls on is order free.
+   * - ROLL_WIDTH written in the first clk_cfg cycle after rst_cfg_n
+     - The reset leaves CTRL.RUN at 0, so the write is taken once the port
+       accepts it, and WIDTH_IGNORED stays 0.
    * - start while entries of the previous record are in the entry FIFO
      - They are not written. The pyramid and counts hold the new record only.
    * - response and rst_core_n
