@@ -251,8 +251,12 @@ Known limitations
   IR drop was judged with the supply at the TopMetal2 crossings described
   under Power.
 - The block is not signed off. Release 1.0 is made from route 9 with the
-  mutants check open; the README and the release notes give the verdicts of
-  the whole sign-off run and the release run, and every open item.
+  mutants check open, and release 1.1 from an ECO on route 9 with the same
+  item open; the README and the release notes give the verdicts and every
+  open item.
+- Release 1.1's ECO moved the wiring of 111 nets that it did not change,
+  seven clock nets among them. Every clock figure above is unchanged by it but
+  clk_cfg's latest arrival, 9 ps later (runs/eco_01.rst).
 
 Views
 -----
@@ -263,6 +267,13 @@ delays. The LEF, Liberty and SDC views are committed in views/, and sign-off
 compares them with the ones just built in build/flow/views. The GDS, netlists
 and SPEF are built in build/flow/results, not committed; the release notes
 give their sizes and checksums.
+
+Release 1.1's views come from the same scripts on the ECO's layout
+(``make eco-views``). They are committed in views/eco/ and compared with
+build/eco/flow/views, and its GDS, netlists and SPEF are built in
+build/eco/flow/results. The LEF is the same as release 1.0's. The Liberty and
+SDC views differ only by the ECO's timing and clk_cfg's mean arrival, which
+moved the clk_cfg budgets by under 0.01 ns.
 
 ==========================================  ========================================================
 view                                        contents

@@ -175,4 +175,5 @@ def main():
     print(f"congestion: {len(gcells)} routing cells, peak {peak:.0f}%, {overflowing} over 100%")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -198,3 +198,20 @@ eco-bench-on-release-1.0-fault: $(ECO)/design.json
 	  build/eco/bench-on-release-1.0-fault; then \
 	  echo "eco-bench-on-release-1.0 passed on release 1.1's register block"; exit 1; fi
 	echo "eco-bench-on-release-1.0 failed on release 1.1's register block, as it must"
+
+# picture of the ECO's area, for the run record
+$(ECO_FLOW)/reports/eco_area.png: $(RESULTS)/final.def $(ECO_RESULTS)/final.def $(ECO_RESULTS)/7_3_eco.odb \
+  scripts/eco_png.py scripts/congestion_png.py
+	mkdir -p $(dir $@)
+	python3 scripts/eco_png.py $(RESULTS)/final.def $(ECO_RESULTS)/final.def $(ECO_RESULTS)/eco_cells.txt \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $@
+
+doc/eco_area.png: $(ECO_FLOW)/reports/eco_area.png
+	cp $< $@
+
+# Size and SHA-256 of each built view of release 1.1 that is not committed.
+.PHONY: eco-release-files
+eco-release-files: eco-views
+	@cd $(ECO_RESULTS) && for file in $(RELEASE_FILES); do \
+	  echo "release 1.1: $$file $$(stat -c %s $$file) bytes sha256 $$(sha256sum $$file | cut -d ' ' -f 1)"; \
+	done
