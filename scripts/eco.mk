@@ -137,7 +137,7 @@ eco-views-commit: $(ECO_COMMITTED_VIEWS)
 # the chains as the ECO left them, with the new registers in chain 6.
 ECO_SIGNOFF_OUT := build/signoff/eco
 ECO_OWN_CHECKS := eco-check-xprop-final eco-check-scan-shift eco-check-clock-tree eco-check-gated-share \
-  eco-check-tm2 eco-check-em eco-check-antenna-strict eco-gate-slacks
+  eco-check-tm2 eco-check-em eco-check-antenna-strict eco-gate-slacks eco-check-latency
 
 .PHONY: $(ECO_OWN_CHECKS) eco-wires eco-mutants eco-bench-on-release-1.0
 
@@ -215,3 +215,9 @@ eco-release-files: eco-views
 	@cd $(ECO_RESULTS) && for file in $(RELEASE_FILES); do \
 	  echo "release 1.1: $$file $$(stat -c %s $$file) bytes sha256 $$(sha256sum $$file | cut -d ' ' -f 1)"; \
 	done
+
+# the latency bench on the patched RTL
+.PHONY: eco-check-latency
+eco-check-latency: $(ECO)/design.json
+	DESIGN_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')" \
+	  LATENCY_OUT=$(CHECKS_OUT)/eco-latency scripts/check_latency.sh
