@@ -1,5 +1,140 @@
-tipton-rdd release 1.0
-======================
+tipton-rdd releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 4f02f58, with the layout of ECO 1 on route 9
+(runs/eco_01.rst). It is **not signed off**: the sign-off command's whole run
+on it says SIGNOFF OPEN, with 30 checks passed and the two items that signoff/pending lists,
+the mutants check (as in release 1.0) and the ECO's goal on rerouted nets.
+Every other check of the command passes, and so does every project check on
+its layout. Later commits change only these notes, the README, the
+integration notes, runs/ and make targets that report (eco-release-files,
+eco-check-latency, the ECO picture and a fault target of CI).
+
+Change
+~~~~~~
+
+- EVENTS bit 6, WIDTH_IGNORED: set when a ROLL_WIDTH write is ignored because
+  CTRL.RUN is 1, RW1C like the other events, reset by rst_cfg_n. IRQ_ENABLE
+  bit 6 enables it onto ``cfg_irq``.
+- ID bits 7:4 hold the revision, 1 from release 1.1, so ID reads 0x52440014.
+- doc/interface.rst gives both, marked as standing from release 1.1, with the
+  outcome of a ROLL_WIDTH write where it meets something else.
+
+The RTL, reference model and bench changes are eco/rtl.patch, eco/model.patch
+and eco/bench.patch. make applies them to a copy of the sources in
+build/eco/src and builds release 1.1 only from that copy, so rtl/, model/,
+tb/, constraints/ and flow/ stay at release 1.0. The bench gains the run
+``test=roll_width`` (twelve runs), and ``make eco-bench-on-release-1.0`` (in
+CI) shows it failing on release 1.0's register block.
+
+Commits and verdicts
+~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===================================================================
+item                        value
+==========================  ===================================================================
+release commit              4f02f58
+frozen design               release 1.0: RTL ba4365e, flow and constraints 333669a, layout
+                            route 9, rebuilt by ``make signoff`` before the ECO
+patch                       eco/ at 4f02f58
+layout                      ECO 1 (runs/eco_01.rst): route 9's final database with 147 cone
+                            cells, 2 registers and 7 taps added and 46 cells removed, 8 threads
+sign-off configuration      signoff/tipton_rdd_eco.toml: the same locked limits, a [frozen]
+                            table against route 9 and goals on the ECO's size
+whole sign-off run          Sign-off 8: SIGNOFF OPEN, 30 checks passed, mutants and goals open
+                            (runs/signoff_04.rst)
+clean rebuild               not recorded yet (a clean build of 4f02f58 was running)
+==========================  ===================================================================
+
+Figures
+~~~~~~~
+
+From Sign-off 8 and the project's checks on ECO 1. A figure equal to release
+1.0's is marked so, and where one differs, release 1.0's follows in brackets.
+
+==============================================  ==================================================
+figure                                          value
+==============================================  ==================================================
+setup, slow corner, func / shift                +0.090 ns (equal) / +2.644 ns (+2.645)
+hold, every corner and mode                     +0.048 ns, fast (equal)
+clk_core, clk_acq, clk_pix insertion (slow)     2.666, 1.917, 0.839 ns (equal)
+clk_cfg insertion / skew (slow)                 2.348 ns / 0.135 ns (2.339 / 0.134)
+regional gates against the trunk plan           equal to route 9's, ACQ 0.149 ns early
+gated share, clk_core / clk_acq                 91.2% / 97.0% (equal)
+static IR drop, VDD / VSS                       0.057% / 0.051% (equal)
+power at the workload (typical)                 63.61 mW (63.60)
+cells added / removed / moved                   156 / 46 / 0, goals 236 / 93 / 0
+nets rerouted                                   424, goal 313 (missed, pending)
+scan chains                                     8, chain 6 of 269 flops with the two new
+                                                registers (267 before)
+placed cells (fill left out)                    77,462 (77,350)
+==============================================  ==================================================
+
+Open items
+~~~~~~~~~~
+
+- Mutants: the patched draw is release 1.0's, with the same six survivors in
+  modules that the patch leaves unchanged, 24 of 30 against 26. The pending
+  row's reason starts with 'tool:', as release 1.0's does.
+- nets_rerouted: 424 against the goal of 313 derived from the patch's
+  synthesis. The derivation counted the ECO's own nets. The figure also counts
+  the 46 nets that left with the dead cells and 111 nets that the detailed
+  router moved while it routed the changed ones, seven clock nets among them,
+  none of which moved a clock figure of the trunk plan. The one known way to
+  hold other nets' wiring was not tried.
+
+Views
+~~~~~
+
+Committed in views/eco/ and compared with build/eco/flow/views by the
+configuration's rebuilt item. The LEF equals release 1.0's.
+
+==============================  ============  ================================================================
+file                            bytes         SHA-256
+==============================  ============  ================================================================
+tipton_rdd.lef                  213,224       f76047ca9cb0e3a2529f9b9a789fd81f5018da8e1e1f20a9ffaedfc76f101a26
+tipton_rdd_slow.lib             308,803       84f7c0ce1a65b5d7346086fce637dc35d1c9c5706f4037394e59de55ba01f6cd
+tipton_rdd_typ.lib              308,802       1b142a1e148d7051eb9c2604365777e73322e5755765c4150a93b4cb378ce465
+tipton_rdd_fast.lib             308,807       8f35f353e8579bf3ad8113cfc9838e56907685725aecc8643bc6d7e111c4b122
+tipton_rdd_func_slow.sdc        89,901        8b7768b5aa17c16042fa8cca8e36f72904864eede889a224507663abb8dd48be
+tipton_rdd_func_typ.sdc         89,843        686d600dd15866cbb5b8236e56cfd67bea5e8374920d9f240b8825e24458d81e
+tipton_rdd_func_fast.sdc        89,844        66f2b68e62381516db505fe746a6d743dd358e068cd7f19d61e80346fa9e912a
+tipton_rdd_shift_slow.sdc       92,575        62e1befda8caf75ce6d1ea1f037167e3f719c0ae3fe25fd38c605feb86b4ae11
+tipton_rdd_shift_typ.sdc        92,512        f92281e657a24fc13ae3a7130fb57fdee2b8df31af1db0900a699e8921dc222a
+tipton_rdd_shift_fast.sdc       92,513        80109ce045072aceb4156d76c8c153ff98099c825bdc2186b7a63c7afa6d8366
+==============================  ============  ================================================================
+
+Built, not committed, from the build that Sign-off 8 judged
+(``make eco-release-files``). The GDS and SPEF files carry their build time.
+
+====================  ============  ================================================================
+file                  bytes         SHA-256
+====================  ============  ================================================================
+final.gds             97,888,582    457e26e596d4349b3f6f2ee62ff7ac771390b3dbb9cb86674c9da0dedd562127
+final.v               9,962,673     99ecabd50c0378bd1dd7063b44ccd6f38c3ae862d67b89fe6822006d62acb7f5
+final_logical.v       9,957,491     7d7fd00e383a336c9042b4bdb4528195e1bf53402b1de3ac0731c7cef906e06c
+final_physical.v      20,681,585    333ac85a49899a893e7e000b86d835f3c91589de7bb89f33aa54ff44ad4d3123
+final_slow.spef       87,003,886    b96b52996c86c5a683803ff88778d7c2a48f14939a2d690430fe00169d8b8d70
+final_typ.spef        87,022,197    76353d0208af7aba37ad30e378b49052f43e8218277162b4b0da4422e80ad71b
+final_fast.spef       87,056,072    f3b66d7169fed9ab26db2c927933cfca9ba70899fb721ef442dcf518177aa41a
+====================  ============  ================================================================
+
+Rebuilding each release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean checkout of 4f02f58 rebuilds route 9 (release
+1.0), then the ECO of release 1.1 from route 9's database, and runs both
+configurations side by side, each followed by the project's checks on its
+layout. ``make views`` and ``signoff run signoff/tipton_rdd.toml`` give
+release 1.0 alone; ``make eco-views`` and
+``signoff run signoff/tipton_rdd_eco.toml`` give release 1.1. Release 1.0's
+own commit, 628a224, rebuilds it without the ECO.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit 628a224, with the layout of route 9. It is **not signed
 off**: the sign-off command's whole run says SIGNOFF OPEN and its release run
@@ -10,8 +145,8 @@ build 2 (runs/clean_02.rst; none of them reads the bench), and those of CI on
 628a224 (21 of 21). Later commits change only these notes, the README, the
 integration notes and runs/.
 
-Release
--------
+Release 1.0 commits and verdicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==========================  ===================================================================
 item                        value
@@ -31,7 +166,7 @@ release run                 SIGNOFF FAIL, 30 checks passed, mutants failed (runs
 ==========================  ===================================================================
 
 Figures
--------
+~~~~~~~
 
 From Sign-off 6 and the project's checks on route 9; the sign-off figures
 among them are equal in Sign-off 7 at 628a224 (runs/signoff_03.rst). The
@@ -59,7 +194,7 @@ die                                             2,782.08 x 1,391.04 um
 ==============================================  ==================================================
 
 Open item
----------
+~~~~~~~~~
 
 - Mutants: 24 of 30 caught against a bar of 26 (control 16 of 20, passing),
   the figure of every run on the frozen RTL. The six survivors (11, 22,
@@ -73,7 +208,7 @@ Open item
   the release bars allow nothing open, so the release run fails.
 
 Weaknesses
-----------
+~~~~~~~~~~
 
 - clk_core insertion is 2.666 ns against 2.7 ns, 34 ps of margin, and the ACQ
   gate arrives 0.149 ns before its plan against a tolerance of 0.15 ns, 1 ps
@@ -84,7 +219,7 @@ Weaknesses
   limitations) the limits that a chip must respect.
 
 Views
------
+~~~~~
 
 Committed in views/ (from 3ed5e51) and compared with the built ones by the
 sign-off command's rebuilt item (10 of 10 in the release run):
@@ -124,7 +259,7 @@ final_fast.spef       86,875,122    607b83f677aba8d97fb3c34c1e1b8812a3433ab8bae0
 ====================  ============  ================================================================
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 ``make signoff`` from a clean checkout rebuilds every view and runs the
 sign-off command and the project's checks. From a clean checkout of 3ed5e51,

@@ -244,3 +244,19 @@ record, linked in the first column.
      - 0
      - 0
      - 2,169,917
+   * - :doc:`eco_01`, 4f02f58, route 9
+     - release 1.1: functional ECO, incremental route, finish, GDS and views
+     - +0.090
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2,170,821
+   * - :doc:`signoff_04`, 4f02f58, ECO 1
+     - whole sign-off run, Sign-off 8 (release 1.1)
+     - +0.090
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2,170,821

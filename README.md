@@ -11,53 +11,61 @@ four regional clock gates on planned trunks, and two modes (func and shift).
 
 ![routed layout](doc/layout.png)
 
-**Release 1.0 (commit 628a224, layout route 9) is not signed off.** The
-sign-off command's whole run on it says **SIGNOFF OPEN** and its release run
-**SIGNOFF FAIL**, both on one item: the mutants check catches 24 of 30
-mutants against a bar of 26. The six survivors change no output port in any
-cycle of any bench run, the command leaves each undecided under a 20 s proof
-limit that its patience setting does not raise, and the design may not change
-to remove a mutant, so the item stays in signoff/pending as a 'tool:' row
-(runs/mutants_01.rst). Every other check of the command passes, timing, DRC,
-LVS and IR drop among them, and so does every project check (on the final
-layout in clean build 2, and in CI on 628a224). doc/release.rst gives the
-release notes.
+**Release 1.1 (commit 4f02f58, layout ECO 1 on route 9) is not signed
+off.** It adds one register field and the revision to release 1.0, as a
+functional ECO on route 9's routed database: EVENTS bit 6, WIDTH_IGNORED,
+reports a ROLL_WIDTH write that was ignored because CTRL.RUN was 1, IRQ_ENABLE
+bit 6 puts it on `cfg_irq`, and ID reads 0x52440014 (revision 1 in bits 7:4).
+The sign-off command's whole run on release 1.1 (Sign-off 8,
+runs/signoff_04.rst) says **SIGNOFF OPEN**, with 30 checks passed and two
+items open that signoff/pending lists: the mutants check (24 of 30 against 26, the same draw
+and survivors as release 1.0, a 'tool:' row) and the ECO's own goal on
+rerouted nets (424 against 313, because the router moved 111 nets that the
+ECO did not change). Every other check passes, the frozen check among them
+(no cell of route 9 moved, only the cut cones removed), and so does every
+project check on the ECO's layout. doc/release.rst gives the release notes of
+both releases, and runs/eco_01.rst the ECO.
 
-The RTL is frozen at ba4365e. Its routed layout, route 9
-(runs/route_9_clock_detours.rst), had a whole sign-off run with `--record`,
-Sign-off 6, whose figures the table below gives. The whole run at 628a224,
-Sign-off 7 (runs/signoff_03.rst), and the release run 3 (runs/release_03.rst)
-judged the same layout with the bench of 628a224; 103 of Sign-off 7's 104
-figures equal Sign-off 6's, the RTL simulation time aside.
+Release 1.0 (commit 628a224, route 9) stays as it was: SIGNOFF OPEN on the
+mutants item alone, and the rebuild of route 9 inside `make signoff` gives its
+verdict and figures again.
+
+The RTL is frozen at ba4365e, and rtl/, constraints/ and flow/ stay at their
+release 1.0 content; release 1.1's RTL, model and bench changes are the
+patches in eco/, which make applies to a copy under build/eco.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; runs/ keeps their
-records. "Route 9" is the routed, extracted layout of the frozen netlist that
-Sign-off 6 judged, built by the flow of 08041a2.
+Figures are release 1.1's and come from the runs named in the last column;
+runs/ keeps their records. "ECO 1" is release 1.1's layout, route 9 after the
+ECO (runs/eco_01.rst), and "Sign-off 8" the whole sign-off run on it. "Route
+9" is the routed, extracted layout of the frozen netlist, release 1.0's, that
+Sign-off 6 judged. Where release 1.0's figure differs, it follows in
+brackets.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| readout throughput (bench goal) | 990 items per 1,000 cycles at least | 998 | CI bench, c311df1 |
-| read data to column record | 14 core cycles or less | 13 (step 1.0, B = 4); 13, 12, 12, 11 at B = 5 to 8 | `make check-latency` after Sign-off 6; `check-latency-sizes`, c311df1 |
-| starting utilization, outline | 52%, 2:1, long side south | 51.89%, core 2,736.96 x 1,368.36 um, die 2,782.08 x 1,391.04 um | `make check-outline`, route 9 |
-| setup WNS, slow corner, func | 0 | +0.090 ns | Sign-off 6, route 9 |
-| setup WNS, slow corner, shift | 0 | +2.645 ns | Sign-off 6, route 9 |
-| hold, every corner and mode | 0 | +0.048 ns (fast corner, both modes) | Sign-off 6, route 9 |
-| slew, capacitance, fanout, every corner and mode | Liberty limits | no miss | Sign-off 6, route 9 |
-| clock-pin slew at the typical corner | 150 ps | 95.2 ps worst, 0 of 9,562 pins over | Sign-off 6, route 9 |
-| regional gate enables (ACQ, PYRAMID, ZOOM, OUTPUT) | setup and hold met, no exception | setup 4.208 ns at worst (ZOOM, func, slow), hold 0.692 ns at worst (PYRAMID, fast) | `make gate-slacks` on Sign-off 6 |
-| insertion delay (late arrival, 5% OCV, slow) | 2.7 ns or less | clk_core 2.666 ns, clk_acq 1.917, clk_cfg 2.339, clk_pix 0.839 ns | `make check-clock-tree`, route 9 |
-| skew within each domain | 0.6 ns or less | clk_core 0.527 ns (with the 8 SRAM clocks), clk_acq 0.238, clk_cfg 0.134, clk_pix 0.140 ns | `make check-clock-tree`, route 9 |
-| skew clk_core to clk_cfg at crossing flops | 0.6 ns or less | 0.234 ns at 530 flops | `make check-clock-tree`, route 9 |
-| gate arrival against the trunk plan | within 0.15 ns | OUTPUT 1.160 (plan 1.24), ZOOM 0.796 (0.71), PYRAMID 0.963 (0.88), ACQ 0.451 ns (0.60); worst ACQ, 0.149 ns early | `make check-clock-tree`, route 9; plan of 318e508 |
-| clk_core and clk_acq flops behind a regional gate | 85% at least | 91.2% of 6,892 clk_core flops, 97.0% of 2,287 clk_acq flops | `make check-gated-share`, route 9 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, no shape on TopMetal2; Metal5 carries supply over the macros only (departure below) | Sign-off 6, `make check-tm2`, route 9 |
-| static IR drop | 2.5% per rail | 0.057% VDD, 0.051% VSS (supply at the TopMetal2 crossings, 63.6 mW at the workload, typical corner) | Sign-off 6, route 9 |
-| DC electromigration | the kit's DC limits | 0.126 of the DC limit at worst (VSS, Metal1) | `make check-em`, route 9 |
-| DRC, LVS | clean | no DRC marker (862 KLayout rules), LVS 13 of 13 items | Sign-off 6, route 9 |
-| mutants caught | 26 of 30 at least | 24 of 30, **missed** | Sign-off 6 (draw of ba4365e); the same at 068be39 and 628a224 (runs/mutants_01.rst, runs/release_03.rst) |
-| instances | about 63,000 at the floorplan and about 75,000 routed (plan); about 31,000 as placed (requirements' estimate) | 63,268 at the floorplan; 77,350 placed on route 9, fill left out | place_07, c311df1; Sign-off 6 |
+| readout throughput (bench goal) | 990 items per 1,000 cycles at least | 998 | Sign-off 8, ECO 1 |
+| read data to column record | 14 core cycles or less | 13 (step 1.0, B = 4); 13, 12, 12, 11 at B = 5 to 8 | `make eco-check-latency` on the patched RTL; `check-latency-sizes` on release 1.0's, c311df1 |
+| starting utilization, outline | 52%, 2:1, long side south | 51.89%, core 2,736.96 x 1,368.36 um, die 2,782.08 x 1,391.04 um, kept by the ECO | `make check-outline`, route 9; frozen outline, Sign-off 8 |
+| setup WNS, slow corner, func | 0 | +0.090 ns | Sign-off 8, ECO 1 |
+| setup WNS, slow corner, shift | 0 | +2.644 ns (+2.645) | Sign-off 8, ECO 1 |
+| hold, every corner and mode | 0 | +0.048 ns (fast corner, both modes) | Sign-off 8, ECO 1 |
+| slew, capacitance, fanout, every corner and mode | Liberty limits | no miss | Sign-off 8, ECO 1 |
+| clock-pin slew at the typical corner | 150 ps | 95.2 ps worst, 0 pins over | Sign-off 8, ECO 1 |
+| regional gate enables (ACQ, PYRAMID, ZOOM, OUTPUT) | setup and hold met, no exception | setup 4.209 ns at worst (ZOOM, func, slow), hold 0.692 ns at worst (PYRAMID, fast) | `make eco-gate-slacks` on Sign-off 8 |
+| insertion delay (late arrival, 5% OCV, slow) | 2.7 ns or less | clk_core 2.666 ns, clk_acq 1.917, clk_cfg 2.348 (2.339), clk_pix 0.839 ns | `make eco-check-clock-tree`, ECO 1 |
+| skew within each domain | 0.6 ns or less | clk_core 0.527 ns (with the 8 SRAM clocks), clk_acq 0.238, clk_cfg 0.135 (0.134), clk_pix 0.140 ns | `make eco-check-clock-tree`, ECO 1 |
+| skew clk_core to clk_cfg at crossing flops | 0.6 ns or less | 0.234 ns at 530 flops | `make eco-check-clock-tree`, ECO 1 |
+| gate arrival against the trunk plan | within 0.15 ns | OUTPUT 1.160 (plan 1.24), ZOOM 0.796 (0.71), PYRAMID 0.963 (0.88), ACQ 0.451 ns (0.60); worst ACQ, 0.149 ns early | `make eco-check-clock-tree`, ECO 1; plan of 318e508 |
+| clk_core and clk_acq flops behind a regional gate | 85% at least | 91.2% of 6,892 clk_core flops, 97.0% of 2,287 clk_acq flops | `make eco-check-gated-share`, ECO 1 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, no shape on TopMetal2; Metal5 carries supply over the macros only (departure below) | Sign-off 8, `make eco-check-tm2`, ECO 1 |
+| static IR drop | 2.5% per rail | 0.057% VDD, 0.051% VSS (supply at the TopMetal2 crossings, 63.6 mW at the workload, typical corner) | Sign-off 8, ECO 1 |
+| DC electromigration | the kit's DC limits | 0.126 of the DC limit at worst (VSS, Metal1) | `make eco-check-em` on Sign-off 8 |
+| DRC, LVS | clean | no DRC marker (862 KLayout rules), LVS 13 of 13 items | Sign-off 8, ECO 1 |
+| mutants caught | 26 of 30 at least | 24 of 30, **missed** (the same draw and survivors as release 1.0) | Sign-off 8 on the patched RTL; release 1.0: Sign-off 6 (draw of ba4365e), the same at 068be39 and 628a224 (runs/mutants_01.rst, runs/release_03.rst) |
+| instances | about 63,000 at the floorplan and about 75,000 routed (plan); about 31,000 as placed (requirements' estimate) | 63,268 at the floorplan; 77,462 placed on ECO 1 (77,350 on route 9), fill left out | place_07, c311df1; Sign-off 8 |
+| ECO size (release 1.1's goals, from the patch's synthesis) | cells added 236, removed 93, moved 0, nets rerouted 313 at most | 156 added, 46 removed, 0 moved, 424 nets rerouted, **missed** | Sign-off 8, ECO 1 |
 
 The planned size is that of the full-size netlist at BOUNDARIES_PER_WORD = 4,
 with the function unchanged. It is about twice the requirements' estimate of
@@ -134,6 +142,16 @@ them; Sign-off 5 did not finish).
   the post-route flow does not reach it.
 - Routed layout picture and global-route congestion map of route 9
   (doc/layout.png, doc/congestion.png, `make pictures`).
+- Release 1.1 as a functional ECO on route 9 (runs/eco_01.rst): the patches
+  in eco/ applied to a copy, the copy synthesized with release 1.0's
+  settings, the changed registers' cones found by simulating both syntheses
+  and copied into route 9's final database, the dead cells swept, only new
+  cells placed and only changed nets routed again, with no routing marker and
+  no antenna net. The two new registers join the clk_cfg tree at a leaf with
+  room and scan chain 6. Its own configuration, signoff/tipton_rdd_eco.toml,
+  freezes ports, pins, pin order, outline, placement and clock tree against
+  route 9; Sign-off 8 passes 30 checks on it (runs/signoff_04.rst), and every
+  project check passes on its layout. Its views are committed in views/eco/.
 
 ### Open
 
@@ -151,6 +169,16 @@ them; Sign-off 5 did not finish).
   same count (runs/mutants_01.rst), so the row's reason starts with 'tool:'.
   The probe, the reset-rule bench and the cases stand in for the proofs.
 - Release 1.0 is made (below) but not signed off, because of that item.
+- Release 1.1 carries the same mutants item (the patched draw is release
+  1.0's, and no survivor lies in the changed register block) and one of its
+  own: the ECO's goal of at most 313 rerouted nets, derived from the patch's
+  synthesis, is missed with 424. The goal counted the ECO's own nets; the
+  figure also counts 46 nets that left with the dead cells and 111 nets that
+  the detailed router moved while it routed the changed ones, seven clock
+  nets among them (`make eco-wires`). No clock figure of the trunk plan moved,
+  and clk_cfg's latest arrival moved by 9 ps. Holding the other nets as
+  special wiring while the changed nets are routed is the one known way to
+  keep them, and was not tried. Both items stand in signoff/pending.
 
 ### Departures from the plan
 
@@ -243,6 +271,12 @@ add to `make signoff`, passed in the same clone at 40cba6a. An earlier clean
 build, of 08041a2, took 178 minutes beside other runs and rebuilt route 9 the
 same way (runs/clean_01.rst).
 
+Release 1.1 is commit 4f02f58, and `make signoff` from a clean checkout of
+it builds both releases: route 9 first, then the ECO from route 9's final
+database, and then both configurations' whole sign-off runs side by side,
+each followed by the project's checks on its layout. Such a build of 4f02f58 was running when this was written, and has no record
+yet.
+
 Release 1.0 is commit 628a224: RTL of ba4365e, flow and constraints of
 333669a, views of 3ed5e51, bench of 628a224, layout route 9. It is **not
 signed off**. The whole sign-off run on it (runs/signoff_03.rst) says
@@ -268,6 +302,8 @@ rebuild.
 | runs/ | run table and records |
 | views/ | the hand-off LEF abstract, Liberty models and port constraints of the final layout, copied in by `make views-commit` |
 | tests/ | directed cases of the bench (tests/cases) and the benches of the own checks |
+| eco/ | release 1.1's patches to the RTL, the reference model and the bench, which make applies to a copy in build/eco/src |
+| views/eco/ | release 1.1's LEF, Liberty and SDC views, copied in by `make eco-views-commit` |
 
 ## Tools
 
@@ -280,7 +316,7 @@ kit. `make model` also needs Debian's rumur, which CI does not use.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run` calls it): bench with coverage and mutants, the survivor probe, four-state and latency checks, synthesis and placement, the early sign-off run, floorplan and outline checks, each with its failing demonstration |
+| `make ci` | the test command that CI runs (`.ci/run` calls it): bench with coverage and mutants of both releases side by side, the patched bench on release 1.0's register block, the survivor probe, four-state and latency checks, synthesis and placement, the early sign-off run, floorplan and outline checks, each with its failing demonstration |
 | `make place`, `make stitch`, `make cts`, `make global_route`, `make route`, `make eco` | the flow up to each stage, each writing a database under build/flow/results |
 | `make gds`, `make views` | the GDS, and the LEF, Liberty and SDC views at each corner, each corner and mode in its own session |
 | `make views-commit` | copies the built LEF, Liberty and SDC views into views/, which sign-off's rebuilt item compares with the built ones |
@@ -295,4 +331,9 @@ kit. `make model` also needs Debian's rumur, which CI does not use.
 | `make probe-survivors` | after `make mutants`: every output port of each survivor traced cycle by cycle against the design with no mutant, in every bench run from three starts; not a sign-off check (`-fault`: caught mutant 3 must differ) |
 | `make gate-slacks` | each regional gate enable's setup and hold slack in both modes at every corner, from the whole sign-off run |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | the whole flow from a clean checkout, the sign-off command on the result (`SIGNOFF_FLAGS=--record` to record it), then the project's own checks on the final netlist and layout |
+| `make signoff` | the whole flow from a clean checkout, release 1.0 and then release 1.1's ECO, the sign-off command on both layouts side by side (`SIGNOFF_FLAGS=--record` to record them), then the project's own checks on each final netlist and layout |
+| `make eco-views`, `make eco-views-commit` | release 1.1: the patched copy, its synthesis, the ECO on route 9 (`make eco-layout`), finish, GDS and views, and the copy of its views into views/eco/ |
+| `make eco-mutants`, `make mutants-both` | lock, design, bench, coverage and mutants of the ECO's configuration on the patched copy; both releases' runs side by side (CI) |
+| `make eco-bench-on-release-1.0` | the patched bench on release 1.0's register block, which must fail on the ID and on WIDTH_IGNORED (`-fault`: release 1.1's block must pass it, so the target fails) |
+| `make eco-check-clock-tree`, `eco-check-scan-shift`, `eco-check-xprop-final`, `eco-check-gated-share`, `eco-check-tm2`, `eco-check-em`, `eco-check-antenna-strict`, `eco-gate-slacks`, `eco-check-latency` | the project's checks on release 1.1's layout |
+| `make eco-wires`, `make doc/eco_area.png`, `make eco-release-files` | the wiring that the ECO changed, per net, from both DEF files; the picture of the ECO's area; sizes and SHA-256 of release 1.1's built files |
