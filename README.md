@@ -18,20 +18,21 @@ reports a ROLL_WIDTH write that was ignored because CTRL.RUN was 1, IRQ_ENABLE
 bit 6 puts it on `cfg_irq`, and ID reads 0x52440014 (revision 1 in bits 7:4).
 The sign-off command's whole run on release 1.1 (Sign-off 8,
 runs/signoff_04.rst) says **SIGNOFF OPEN**, with 30 checks passed and two
-items open that signoff/pending lists: the mutants check (24 of 30 against 26, the same draw
-and survivors as release 1.0, a 'tool:' row) and the ECO's own goal on
-rerouted nets (424 against 313, because the router moved 111 nets that the
-ECO did not change). Every other check passes, the frozen check among them
+items open that signoff/pending lists: the mutants check (24 of 30 against
+26, the same draw and survivors as release 1.0, a 'tool:' row) and the ECO's
+own goal on rerouted nets (424 against 313, since the goal left out the 46
+nets that left with the cut cones and the 111 that the router moved although
+the ECO did not change them). Every other check passes, the frozen check among them
 (no cell of route 9 moved, only the cut cones removed), and so does every
 project check on the ECO's layout. doc/release.rst gives the release notes of
 both releases, and runs/eco_01.rst the ECO.
 
 Release 1.0 (commit 628a224, route 9) stays as it was: SIGNOFF OPEN on the
-mutants item alone, and the rebuild of route 9 inside `make signoff` gives its
-verdict and figures again.
+mutants item alone. `make signoff` rebuilds it before the ECO.
 
-The RTL is frozen at ba4365e, and rtl/, constraints/ and flow/ stay at their
-release 1.0 content; release 1.1's RTL, model and bench changes are the
+The RTL is frozen at ba4365e. Every file of rtl/, constraints/ and flow/ that
+release 1.0 has is locked at its content, and the ECO's stage is a new file,
+flow/eco_patch.tcl. Release 1.1's RTL, model and bench changes are the
 patches in eco/, which make applies to a copy under build/eco.
 
 ## Targets and results
