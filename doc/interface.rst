@@ -305,9 +305,9 @@ every response is OKAY.
 A write is performed once both its address and its data have been accepted, in
 either order or in the same cycle, and its response follows. It is performed at
 the clk_cfg edge after the later of the two acceptances, or, while an earlier
-response still waits for ``cfg_bready``, at the edge after that response is
-taken. The register takes its new value at that edge, and ``cfg_bvalid`` rises
-with it. Reads and writes
+response still waits for ``cfg_bready``, at the edge at which that response is
+taken. The register takes its new value at that edge, and ``cfg_bvalid`` is
+high after it with this write's response. Reads and writes
 are answered in the order in which they were accepted within each channel. When
 the readies rise is not specified, and a manager must not depend on it.
 
@@ -556,10 +556,11 @@ Where requests meet
        WIDTH_IGNORED if CTRL.RUN is 1, because the rule looks only at RUN.
    * - ROLL_WIDTH written while rst_core_n or rst_acq_n clears RUN
      - CTRL.RUN falls one clk_cfg cycle after the reset is seen through the
-       clk_cfg synchronizer. A write performed before that edge is ignored and,
-       from release 1.1, sets WIDTH_IGNORED. A write performed after it is taken
-       without the bit, and so is every write while the reset lasts. Which side
-       of the edge a write near the assertion falls on is order free.
+       clk_cfg synchronizer. A write performed at or before the edge at which
+       RUN falls is ignored and, from release 1.1, sets WIDTH_IGNORED. A write
+       performed after it is taken without the bit, and so is every write while
+       the reset lasts. Which side of that edge a write near the assertion
+       falls on is order free.
    * - ROLL_WIDTH written in the first clk_cfg cycle after rst_cfg_n
      - The reset leaves CTRL.RUN at 0, so the write is taken once the port
        accepts it, and WIDTH_IGNORED stays 0.
