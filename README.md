@@ -136,11 +136,14 @@ them; Sign-off 5 did not finish).
   diode clears only the layers at and above the one it joins on
   (`make check-antenna-strict`, in `make signoff` from 2da15f7; no marker over
   31 rules on route 9).
-- CI: `.ci/run` on a clean clone with an empty HOME passed 21 steps and failed
-  none on 628a224, in 28 minutes, the survivor probe and the bench's new
-  fault targets among them (17 of 17 on b0da007 in 22 minutes; on 138ff10 it
-  failed `check-reset-rules`, runs/release_03.rst). CI stops at placement, so
-  the post-route flow does not reach it.
+- CI: `.ci/run` on a clean clone with an empty HOME passed 23 steps and failed
+  none on d6e1cb6, in 30 minutes beside the clean build of release 1.1: both
+  releases' bench, coverage and mutants side by side (`make mutants-both`,
+  9 minutes), the patched bench failing on release 1.0's register block and
+  its fault target, the survivor probe and the rest as before. On 628a224 it
+  passed 21 of 21 in 28 minutes (17 of 17 on b0da007 in 22 minutes; on
+  138ff10 it failed `check-reset-rules`, runs/release_03.rst). CI stops at
+  placement, so the post-route flow and the ECO's layout do not reach it.
 - Routed layout picture and global-route congestion map of route 9
   (doc/layout.png, doc/congestion.png, `make pictures`).
 - Release 1.1 as a functional ECO on route 9 (runs/eco_01.rst): the patches
