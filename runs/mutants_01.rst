@@ -137,3 +137,14 @@ keeps 24 of 30 as the best figure. Its reason starts with 'tool:', because the
 survivors stay undecided under a 20 s proof limit that patience does not
 raise; the probe, the reset-rule bench and the cases above stand in for the
 proofs.
+
+Tried again
+-----------
+
+At d6e1cb6 the attempt was repeated with the same signoff 1.6d: a copy of
+signoff/tipton_rdd.toml with ``patience = 6`` at its top, run with
+``--only mutants -j 6`` in its own output folder. It took 396 s and gave 24 of
+30 again, with the same survivors. The 51 proof commands again ran under
+``prlimit --cpu=20`` and the 12 set-aside analyses under ``prlimit --cpu=29``,
+so the pending row stays a 'tool:' row.
+
