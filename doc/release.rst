@@ -46,6 +46,7 @@ sign-off configuration      signoff/tipton_rdd_eco.toml: the same locked limits,
                             table against route 9 and goals on the ECO's size
 whole sign-off run          Sign-off 8: SIGNOFF OPEN, 30 checks passed, mutants and goals open
                             (runs/signoff_04.rst)
+CI                          23 of 23 steps passed on d6e1cb6 in 30 minutes
 clean rebuild               not recorded yet (a clean build of 4f02f58 was running)
 ==========================  ===================================================================
 
