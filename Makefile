@@ -334,7 +334,7 @@ OWN_SETTINGS := SCAN_NETLIST=$(RESULTS)/final.v CLOCK_TREE_DB=$(RESULTS)/final.o
   CLOCK_TREE_SPEF=$(RESULTS)/final_slow.spef EM_IR=$(SIGNOFF_OUT)/ir EM_DB=$(RESULTS)/final.odb \
   ANTENNA_GDS=$(RESULTS)/final.gds ANTENNA_THREADS=$(THREADS)
 
-signoff: $(RESULTS)/final.gds $(RESULTS)/final.odb views eco-views $(ECO_RESULTS)/final.odb
+signoff: $(RESULTS)/final.gds $(RESULTS)/final.odb views eco-views $(ECO_RESULTS)/final.odb $(ECO)/design.json
 	@failed=0; \
 	signoff run signoff/tipton_rdd_eco.toml -j 6 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
 	  > build/signoff-eco.log 2>&1 & eco=$$!; \
