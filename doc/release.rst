@@ -4,7 +4,7 @@ tipton-rdd releases
 Release 1.1
 -----------
 
-Release 1.1 is commit 4f02f58, with the layout of ECO 1 on route 9
+Release 1.1 is commit 802ad5b, with the layout of ECO 1 on route 9
 (runs/eco_01.rst). It is **not signed off**: the sign-off command's whole run
 on it says SIGNOFF OPEN, with 30 checks passed and the two items that signoff/pending lists,
 the mutants check (as in release 1.0) and the ECO's goal on rerouted nets.
@@ -36,7 +36,8 @@ Commits and verdicts
 ==========================  ===================================================================
 item                        value
 ==========================  ===================================================================
-release commit              4f02f58
+release commit              802ad5b (4f02f58 with make signoff asking for the patched copy's
+                            design file; every built file is the same)
 frozen design               release 1.0: RTL ba4365e, flow and constraints 333669a, layout
                             route 9, rebuilt by ``make signoff`` before the ECO
 patch                       eco/ at 4f02f58
@@ -47,7 +48,9 @@ sign-off configuration      signoff/tipton_rdd_eco.toml: the same locked limits,
 whole sign-off run          Sign-off 8: SIGNOFF OPEN, 30 checks passed, mutants and goals open
                             (runs/signoff_04.rst)
 CI                          23 of 23 steps passed on d6e1cb6 in 30 minutes
-clean rebuild               not recorded yet (a clean build of 4f02f58 was running)
+clean rebuild               clean build 3 of 4f02f58 (runs/clean_03.rst): both layouts
+                            rebuilt exactly, release 1.0's verdict again, release 1.1's run
+                            stopped on the missing design file; 802ad5b not yet rebuilt
 ==========================  ===================================================================
 
 Figures
@@ -126,7 +129,7 @@ final_fast.spef       87,056,072    f3b66d7169fed9ab26db2c927933cfca9ba70899fb72
 Rebuilding each release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` from a clean checkout of 4f02f58 rebuilds route 9 (release
+``make signoff`` from a clean checkout of 802ad5b rebuilds route 9 (release
 1.0), then the ECO of release 1.1 from route 9's database, and runs both
 configurations side by side, each followed by the project's checks on its
 layout. ``make views`` and ``signoff run signoff/tipton_rdd.toml`` give

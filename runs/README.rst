@@ -260,3 +260,11 @@ record, linked in the first column.
      - 0
      - 0
      - 2,170,821
+   * - :doc:`clean_03`, 4f02f58, clean checkout
+     - both releases' layouts rebuilt; release 1.0's whole sign-off run
+     - +0.090
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2,170,821

@@ -11,7 +11,7 @@ four regional clock gates on planned trunks, and two modes (func and shift).
 
 ![routed layout](doc/layout.png)
 
-**Release 1.1 (commit 4f02f58, layout ECO 1 on route 9) is not signed
+**Release 1.1 (commit 802ad5b, layout ECO 1 on route 9) is not signed
 off.** It adds one register field and the revision to release 1.0, as a
 functional ECO on route 9's routed database: EVENTS bit 6, WIDTH_IGNORED,
 reports a ROLL_WIDTH write that was ignored because CTRL.RUN was 1, IRQ_ENABLE
@@ -275,11 +275,16 @@ add to `make signoff`, passed in the same clone at 40cba6a. An earlier clean
 build, of 08041a2, took 178 minutes beside other runs and rebuilt route 9 the
 same way (runs/clean_01.rst).
 
-Release 1.1 is commit 4f02f58, and `make signoff` from a clean checkout of
+Release 1.1 is commit 802ad5b, and `make signoff` from a clean checkout of
 it builds both releases: route 9 first, then the ECO from route 9's final
 database, and then both configurations' whole sign-off runs side by side,
-each followed by the project's checks on its layout. Such a build of 4f02f58 was running when this was written, and has no record
-yet.
+each followed by the project's checks on its layout. Clean build 3, of 4f02f58, rebuilt route 9 and the ECO's layout
+exactly (the same netlists, DEF and views) and gave release 1.0's verdict
+again, but release 1.1's sign-off run in it stopped with an error, because
+`make signoff` did not make build/eco/design.json, which the configuration
+names (runs/clean_03.rst). 802ad5b, the release commit, adds that
+prerequisite and changes nothing else that is built; a clean `make signoff` of
+it has not been run yet.
 
 Release 1.0 is commit 628a224: RTL of ba4365e, flow and constraints of
 333669a, views of 3ed5e51, bench of 628a224, layout route 9. It is **not
