@@ -203,7 +203,52 @@ nets (``u_regs.read_reg[0..3]`` and ``roll_width[6]``) were left past the
 fanout limit by the cone's loads, and nets_rerouted read 420. The fanout taps
 came from that.
 
-Not done: the neighbours' wiring is not held. The closing notes of the
-sign-off command describe the one known way (routing the changed nets in a
-scratch session where every other net is special wiring), which was not
-tried, so nets_rerouted stays in signoff/pending.
+Holding the frozen wiring
+-------------------------
+
+nets_rerouted misses its bound by the 111 neighbours that the detailed router
+moved. Two further attempts tried to route the changed nets with every other
+wire of route 9 held where it is. Neither routed clean, so ECO 1 stays the
+layout of release 1.1 and nets_rerouted stays in signoff/pending with 424 as
+its best figure. The scripts of both attempts are kept, as they ran, in
+runs/eco_hold/ (eco_patch.diff against flow/eco_patch.tcl, eco_rewire.tcl,
+eco_access.tcl); make does not use them. Both ran with 8 threads on the same
+inputs as ECO 1 (route 9's final.odb and the same cones), in a scratch
+folder, and stopped before finishing, so they wrote no database.
+
+Attempt 2 held the wiring as fixed wiring. The detailed router reads a net
+whose wire is encoded as FIXED as a fixed net, which it does not rip up (the
+same as special wiring for this purpose). runs/eco_hold/eco_rewire.tcl
+re-encodes a net's wire with another wire type and the same geometry; on
+3,000 nets of route 9's database the re-encoded wire equalled the original
+word for word but for the type bits. Before detailed routing, the 77,668
+nets that the ECO does not change were re-encoded as FIXED (to go back to
+ROUTED after routing). The placement was ECO 1's. The router's violations
+per iteration were 814, 345, 349, 285, 268, 255, 254, 249, 247 and 247, and
+the run was stopped after ten iterations. Its report then held 247 markers
+on Metal2 (216 shorts, 31 spacing): 235 between a changed net and a held
+net, 243 of them within 5 um of a new cell. The cause is pin access: the new
+cells stand on sites over which route 9's Metal2 wires run, and a pin under
+such a wire can only be reached by moving it.
+
+Attempt 3 held the wiring in the same way and first moved each new cell
+whose pins were not reachable. runs/eco_hold/eco_access.tcl reads route 9's
+Metal2 wires and vias around the new cells and takes a pin as reachable when a
+Via1 can stand in one of its shapes (on a Metal2 track, a half track or the
+shape's centre) with a run of free Metal2 around it as long as the layer's
+minimum area asks, at 0.21 um from every held shape. 68 of the 156 new cells
+failed that test where ECO 1 had put them and were moved to the nearest free
+sites within 4 rows and 40 um where it passed; no cell of route 9 moved. The
+router's violations fell to 19 after eight iterations (511, 68, 63, 26, 21,
+21, 19, 19, 19): shorts on Metal2 at 10 new pins (six of them the A1 pin of
+an ``sg13g2_a22oi_1``), which the test took as reachable. Rounds that moved
+the cells at the markers on to their next reachable sites and routed again
+in the same session ended at 29 and then 35 violations, with markers still at
+the moved cells' old sites on the same nets, which suggests that the router
+kept the cells where it had first read them. The run was stopped in the third round. A
+version of the test without the track positions and the further rounds
+(stopped likewise) left 19 markers at the same 10 pins.
+
+Not tried: routing each round in a session of its own, which would read the
+moved cells afresh, and a pin test that follows the router's own access
+points.

@@ -180,9 +180,13 @@ them; Sign-off 5 did not finish).
   figure also counts 46 nets that left with the dead cells and 111 nets that
   the detailed router moved while it routed the changed ones, seven clock
   nets among them (`make eco-wires`). No clock figure of the trunk plan moved,
-  and clk_cfg's latest arrival moved by 9 ps. Holding the other nets as
-  special wiring while the changed nets are routed is the one known way to
-  keep them, and was not tried. Both items stand in signoff/pending.
+  and clk_cfg's latest arrival moved by 9 ps. Two more attempts held every
+  other net's wiring as fixed wiring while the changed nets were routed, the
+  second after moving 68 new cells to sites where a pin test found their pins
+  clear of route 9's Metal2; the router stalled at 247 and then 19 Metal2
+  markers at new pins, so ECO 1 stays, with 424 as the best figure
+  (runs/eco_01.rst, Holding the frozen wiring). Both items stand in
+  signoff/pending.
 
 ### Departures from the plan
 
