@@ -148,3 +148,11 @@ signoff/tipton_rdd.toml with ``patience = 6`` at its top, run with
 ``prlimit --cpu=20`` and the 12 set-aside analyses under ``prlimit --cpu=29``,
 so the pending row stays a 'tool:' row.
 
+At 39d06c2 it was tried once more with the same signoff 1.6d and
+``patience = 20`` at the top of a copy of the configuration (not committed),
+run with ``--only mutants -j 6`` in its own output folder. It took 414 s and
+gave 24 of 30 again (1 other proved equivalent), with the same survivors.
+The proof commands again ran under ``prlimit --cpu=20`` (51 of them) and the
+set-aside analyses under ``prlimit --cpu=29`` (12), the same limits as with
+no patience and with 6, and the survivors' proof logs were empty.
+

@@ -169,7 +169,7 @@ them; Sign-off 5 did not finish).
   the design, which the mutants run cannot count. 24 and 30 are argued
   unobservable and 27 reloads a flop before any use (tests/cases). The command
   leaves each survivor undecided: its proof runs under `prlimit --cpu=20`, and
-  a run with `patience = 6` gave the same limits, empty proof logs and the
+  runs with `patience = 6` and `patience = 20` gave the same limits, empty proof logs and the
   same count (runs/mutants_01.rst), so the row's reason starts with 'tool:'.
   The probe, the reset-rule bench and the cases stand in for the proofs.
 - Release 1.0 is made (below) but not signed off, because of that item.
