@@ -87,10 +87,11 @@ Open items
   synthesis. The derivation counted the ECO's own nets. The figure also counts
   the 46 nets that left with the dead cells and 111 nets that the detailed
   router moved while it routed the changed ones, seven clock nets among them,
-  none of which moved a clock figure of the trunk plan. Two attempts to hold
-  every other net's wiring as fixed wiring did not route clean: the new
-  cells' pins lie under route 9's Metal2 (runs/eco_01.rst, Holding the frozen
-  wiring).
+  none of which moved a clock figure of the trunk plan. Two attempts held
+  every other net's wiring as fixed wiring: the first stalled, since the new
+  cells' pins lie under route 9's Metal2; the second moved those cells in
+  rounds and routed clean, but would give 337, and is not yet taken into make
+  or signed off (runs/eco_01.rst, Holding the frozen wiring).
 
 Views
 ~~~~~

@@ -206,15 +206,15 @@ came from that.
 Holding the frozen wiring
 -------------------------
 
-nets_rerouted misses its bound by the 111 neighbours that the detailed router
-moved. Two further attempts tried to route the changed nets with every other
-wire of route 9 held where it is. Neither routed clean, so ECO 1 stays the
-layout of release 1.1 and nets_rerouted stays in signoff/pending with 424 as
-its best figure. The scripts of both attempts are kept, as they ran, in
-runs/eco_hold/ (eco_patch.diff against flow/eco_patch.tcl, eco_rewire.tcl,
-eco_access.tcl); make does not use them. Both ran with 8 threads on the same
-inputs as ECO 1 (route 9's final.odb and the same cones), in a scratch
-folder, and stopped before finishing, so they wrote no database.
+nets_rerouted misses its bound by the 111 neighbours whose wiring changed
+although the ECO did not change them. Two further attempts routed the changed
+nets with every other wire of route 9 held where it is. The first stalled; the
+second routed clean but still changed 24 frozen nets, so it would give 337
+against 313, and it has not been taken into make or judged by the sign-off
+command. ECO 1 therefore stays the layout of release 1.1, and nets_rerouted
+stays in signoff/pending. The scripts of both attempts are kept, as they ran,
+in runs/eco_hold/; make does not use them. All ran with 8 threads on the same
+inputs as ECO 1 (route 9's final.odb and the same cones), in a scratch folder.
 
 Attempt 2 held the wiring as fixed wiring. The detailed router reads a net
 whose wire is encoded as FIXED as a fixed net, which it does not rip up (the
@@ -229,7 +229,7 @@ the run was stopped after ten iterations. Its report then held 247 markers
 on Metal2 (216 shorts, 31 spacing): 235 between a changed net and a held
 net, 243 of them within 5 um of a new cell. The cause is pin access: the new
 cells stand on sites over which route 9's Metal2 wires run, and a pin under
-such a wire can only be reached by moving it.
+such a wire can only be reached by moving the wire.
 
 Attempt 3 held the wiring in the same way and first moved each new cell
 whose pins were not reachable. runs/eco_hold/eco_access.tcl reads route 9's
@@ -238,17 +238,42 @@ Via1 can stand in one of its shapes (on a Metal2 track, a half track or the
 shape's centre) with a run of free Metal2 around it as long as the layer's
 minimum area asks, at 0.21 um from every held shape. 68 of the 156 new cells
 failed that test where ECO 1 had put them and were moved to the nearest free
-sites within 4 rows and 40 um where it passed; no cell of route 9 moved. The
-router's violations fell to 19 after eight iterations (511, 68, 63, 26, 21,
-21, 19, 19, 19): shorts on Metal2 at 10 new pins (six of them the A1 pin of
-an ``sg13g2_a22oi_1``), which the test took as reachable. Rounds that moved
-the cells at the markers on to their next reachable sites and routed again
-in the same session ended at 29 and then 35 violations, with markers still at
-the moved cells' old sites on the same nets, which suggests that the router
-kept the cells where it had first read them. The run was stopped in the third round. A
-version of the test without the track positions and the further rounds
-(stopped likewise) left 19 markers at the same 10 pins.
+sites within 4 rows and 40 um where it passed; no cell of route 9 moved. After
+eight iterations the router had 19 violations (511, 68, 63, 26, 21, 21, 19,
+19, 19): Metal2 shorts at 10 new pins that the test had taken as reachable.
+Rounds followed, each moving the new cells at the markers on to their next
+reachable sites (never back within 2 um of a site tried before) and routing
+again:
 
-Not tried: routing each round in a session of its own, which would read the
-moved cells afresh, and a pin test that follows the router's own access
-points.
+- In the same session (runs/eco_hold/eco_patch_rounds_in_session.diff) the
+  rounds ended at 29 and then 35 violations, with markers still at the moved
+  cells' old sites on the same nets, which suggests that the router kept the
+  cells where it had first read them. That run was stopped.
+- In sessions of their own (runs/eco_hold/eco_patch.diff for the first
+  session, then eco_round_move.tcl and eco_round_route.tcl in turn, each
+  route ending after 10 iterations): 10 cells moved, 5 pins left; 5 moved, 3
+  left; 3 moved with the test's pad widened to 0.29 um, 1 left (the
+  ``sg13g2_o21ai_1`` whose output pin sat under the same vertical Metal2
+  scan-enable wire in two rows); that cell moved to another column, and the
+  router ended with 0 violations. eco_round_final.tcl then put the held
+  wiring back as routed wiring and found 0 antenna nets.
+
+make eco-wires' comparison of that layout with route 9:
+
+.. code-block:: text
+
+   eco_wires: clock nets 1747 kept, 1 changed, 0 new
+   eco_wires: signal nets 75901 kept, 134 changed, 156 new
+   eco_wires: 46 nets of the first layout are gone
+   eco_wires: clock net clknet_leaf_15_clk_cfg_tap_registers_net changed, wire 46.3 um to 127.4 um
+
+No clock net moved but the leaf that takes the two new registers. Of the 135
+changed nets, 111 are the ECO's own and 24 are frozen nets. The first
+round's database already held 38 of the frozen nets with no wiring (77,630
+nets FIXED instead of 77,668): they lost it in the first session after the
+hold, which ran one detailed routing pass and one incremental global routing,
+and the next routing session routed them again, 24 of them differently. The
+count would be 156 + 46 + 135 = 337. Saving each held wire before those steps
+and restoring any that is lost should leave only the ECO's own 313; that, and
+taking the rounds into make as a stage with the sign-off run on its layout,
+is not done yet.

@@ -342,7 +342,7 @@ proc access_move {inst} {
     set near 0
     foreach spot $rejected {
       lassign $spot rx0 ry0
-      if {$ry0 == $cy && abs($rx0 - $cx) < [um 2]} {
+      if {($ry0 == $cy || [info exists ::env(ROUND_REJECT_COLUMN)]) && abs($rx0 - $cx) < [um 2]} {
         set near 1
       }
     }

@@ -181,12 +181,14 @@ them; Sign-off 5 did not finish).
   the detailed router moved while it routed the changed ones, seven clock
   nets among them (`make eco-wires`). No clock figure of the trunk plan moved,
   and clk_cfg's latest arrival moved by 9 ps. Two more attempts held every
-  other net's wiring as fixed wiring while the changed nets were routed, the
-  second after moving 68 new cells to sites where a pin test found their pins
-  clear of route 9's Metal2; the router stalled at 247 and then 19 Metal2
-  markers at new pins, so ECO 1 stays, with 424 as the best figure
-  (runs/eco_01.rst, Holding the frozen wiring). Both items stand in
-  signoff/pending.
+  other net's wiring as fixed wiring while the changed nets were routed. The
+  first stalled at 247 Metal2 markers where route 9's wires cover the new
+  cells' pins. The second moved new cells to sites with reachable pins, in
+  rounds routed in sessions of their own, and routed clean; but 38 held nets
+  lost their wiring in its first session, so it would give 337, and it is
+  neither taken into make nor signed off (runs/eco_01.rst, Holding the frozen
+  wiring). Keeping the held wires through that session is the next step. Both
+  items stand in signoff/pending.
 
 ### Departures from the plan
 
