@@ -48,9 +48,11 @@ sign-off configuration      signoff/tipton_rdd_eco.toml: the same locked limits,
 whole sign-off run          Sign-off 8: SIGNOFF OPEN, 30 checks passed, mutants and goals open
                             (runs/signoff_04.rst)
 CI                          23 of 23 steps passed on d6e1cb6 in 30 minutes
-clean rebuild               clean build 3 of 4f02f58 (runs/clean_03.rst): both layouts
-                            rebuilt exactly, release 1.0's verdict again, release 1.1's run
-                            stopped on the missing design file; 802ad5b not yet rebuilt
+clean rebuild               clean build 4 of 802ad5b (runs/clean_04.rst): both layouts
+                            rebuilt exactly; release 1.0 SIGNOFF OPEN (mutants), release 1.1
+                            SIGNOFF OPEN (mutants, goals), figures equal to Sign-off 8's;
+                            clean build 3 of 4f02f58 stopped release 1.1's run on the
+                            missing design file (runs/clean_03.rst)
 ==========================  ===================================================================
 
 Figures

@@ -268,3 +268,11 @@ record, linked in the first column.
      - 0
      - 0
      - 2,170,821
+   * - :doc:`clean_04`, 802ad5b, clean checkout
+     - both releases' layouts rebuilt; both whole sign-off runs (release 1.1's: SIGNOFF OPEN, mutants and goals open)
+     - +0.090
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2,170,821

@@ -251,7 +251,10 @@ again:
   cells where it had first read them. That run was stopped.
 - In sessions of their own (runs/eco_hold/eco_patch.diff for the first
   session, then eco_round_move.tcl and eco_round_route.tcl in turn, each
-  route ending after 10 iterations): 10 cells moved, 5 pins left; 5 moved, 3
+  route ending after 10 iterations; eco_round_before.tcl wrote route 9's
+  nets and cells for them, and the sites already tried went from round to
+  round in a file, seeded with the first session's sites): 10 cells moved,
+  5 pins left; 5 moved, 3
   left; 3 moved with the test's pad widened to 0.29 um, 1 left (the
   ``sg13g2_o21ai_1`` whose output pin sat under the same vertical Metal2
   scan-enable wire in two rows); that cell moved to another column, and the

@@ -22,7 +22,9 @@ items open that signoff/pending lists: the mutants check (24 of 30 against
 26, the same draw and survivors as release 1.0, a 'tool:' row) and the ECO's
 own goal on rerouted nets (424 against 313, since the goal left out the 46
 nets that left with the cut cones and the 111 that the router moved although
-the ECO did not change them). Every other check passes, the frozen check among them
+the ECO did not change them). A clean `make signoff` of 802ad5b (clean build
+4, runs/clean_04.rst) rebuilt both layouts exactly and gave the same verdict
+and figures. Every other check passes, the frozen check among them
 (no cell of route 9 moved, only the cut cones removed), and so does every
 project check on the ECO's layout. doc/release.rst gives the release notes of
 both releases, and runs/eco_01.rst the ECO.
@@ -289,8 +291,16 @@ exactly (the same netlists, DEF and views) and gave release 1.0's verdict
 again, but release 1.1's sign-off run in it stopped with an error, because
 `make signoff` did not make build/eco/design.json, which the configuration
 names (runs/clean_03.rst). 802ad5b, the release commit, adds that
-prerequisite and changes nothing else that is built; a clean `make signoff` of
-it has not been run yet.
+prerequisite and changes nothing else that is built. Clean build 4, `make
+signoff THREADS=8` from a clean checkout of 802ad5b (runs/clean_04.rst),
+rebuilt route 9 and the ECO's layout exactly again (netlists, DEF, views,
+SPEF but the date line) in 195 minutes, and its two sign-off runs, side by
+side in another 75, gave both verdicts: release 1.0 SIGNOFF OPEN with 30
+passed and mutants open, as before; release 1.1 SIGNOFF OPEN with 30 passed
+and mutants and goals (nets_rerouted) open, every figure equal to Sign-off
+8's but the bench's simulation time; record 17 of 17 in both. Every project
+check passed on both layouts, the strict antenna deck included, and the
+whole run took 337 minutes on 8 threads beside other runs.
 
 Release 1.0 is commit 628a224: RTL of ba4365e, flow and constraints of
 333669a, views of 3ed5e51, bench of 628a224, layout route 9. It is **not
