@@ -19,10 +19,10 @@ and k counts the channel's words from the first valid word after STATUS.RUNNING
 reads 1. Each channel has 2^20 words (16 MiB) and the record of four channels
 fills one aligned region of 2^22 words.
 
-The block may request a word a few clk_core cycles after it was on the tap,
-once its count has passed the synchronizer into clk_core. The hub must order a
-read after an earlier write of the same word, so that such a read returns the
-word just written.
+The block may request a word as soon as it is counted in WORD_COUNT, within the
+time after the tap that the interface reference gives under Response times. The
+hub must order a read after an earlier write of the same word, so that such a
+read returns the word just written.
 
 The hub may answer reads in any order, with any latency, and may hold
 ``rd_rsp_valid`` or ``rd_req_ready`` low at any time. It must answer every

@@ -299,8 +299,8 @@ AXI4-Lite port
 The port follows AXI4-Lite with an 8-bit byte address and 32-bit data, without
 the protection signals. Address bits 1:0 are ignored. Byte strobes are honoured
 on every register, so a byte whose strobe is low keeps its value and a write with
-no strobe set changes nothing, except that any write clears ROLL_OVERRUNS. Unmapped addresses read 0 and ignore writes, and
-every response is OKAY.
+no strobe set changes nothing, except that a write to ROLL_OVERRUNS clears it.
+Unmapped addresses read 0 and ignore writes, and every response is OKAY.
 
 A write is performed once both its address and its data have been accepted, in
 either order or in the same cycle, and its response follows. It is performed at
@@ -335,7 +335,8 @@ Offset   Name                Access  Reset       Reset by
 0x2C     CMD_STEP_INT        RW      1           rst_cfg_n
 0x30     CMD_GO              WO      reads 0
 0x34     READOUT_STATUS      RO      0           rst_core_n
-0x38     ROLL_OVERRUNS       RO      0           rst_cfg_n, rst_core_n, any write
+0x38     ROLL_OVERRUNS       RO      0           rst_cfg_n, rst_core_n, a write to
+                                                 ROLL_OVERRUNS
 0x40+4c  WORD_COUNT_c        RO      0           rst_core_n, rst_acq_n, a start
 0x50+4c  BLOCK_COUNT_c       RO      0           rst_core_n, rst_acq_n, a start
 0x60     ID                  RO      0x52440014  (constant)
@@ -357,7 +358,9 @@ reads 0x52440004.
      - RUN. A write that sets it from 0 to 1 starts acquisition, and one that
        clears it stops acquisition. Either aborts an active readout. A reset of
        clk_core or clk_acq clears it, and while such a reset is in effect as
-       seen in clk_cfg, a write that sets it has no effect.
+       seen in clk_cfg, a write that sets it has no effect. This lasts at most
+       until the fourth clk_cfg edge after the reset port rises, and a write
+       performed from the fifth edge on starts acquisition.
    * - CTRL
      - 1
      - ROLL. Roll mode. Setting it from 0 to 1 aborts an active readout.
@@ -380,7 +383,8 @@ reads 0x52440004.
        count is 2^20.
    * - EVENTS
      - 0
-     - READOUT_DONE. A readout has ended, normally or by abort.
+     - READOUT_DONE. A readout has ended, normally or by abort. It is set
+       within four clk_cfg cycles after READOUT_STATUS.ACTIVE falls.
    * - EVENTS
      - 1
      - CMD_REFUSED. A GO was refused.
@@ -441,15 +445,16 @@ reads 0x52440004.
      - ACTIVE. A readout is active or ending.
    * - READOUT_STATUS
      - 17
-     - ABORTED. The last readout was aborted.
+     - ABORTED. The last readout ended by an abort. Set when it ends, and
+       cleared when a GO is accepted.
    * - READOUT_STATUS
      - 18
      - REFUSED. The last GO was refused. An accepted GO clears it.
    * - ROLL_OVERRUNS
      - 15:0
      - Roll entries dropped for want of room, saturating at 65,535. A drop is
-       counted one clk_core cycle after it. Any write clears it, whatever its
-       data and strobes.
+       counted one clk_core cycle after it. A write to ROLL_OVERRUNS clears it,
+       whatever its data and strobes.
    * - WORD_COUNT_c
      - 20:0
      - Published words of channel c, 0 to 2^20.
@@ -479,8 +484,10 @@ A GO is accepted or refused within 8 clk_cfg cycles of the clk_cfg edge at which
 its write is performed, and READOUT_STATUS and EVENTS show the outcome by then.
 The snapshot of the published counts is taken one clk_core cycle after
 acceptance, so a bench that checks a readout of a record still being acquired
-must allow any snapshot taken in that window. STATUS.RUNNING is set within 100 clk_cfg cycles of the start
-write.
+must allow any snapshot taken in that window. A word is in WORD_COUNT, and in
+any snapshot taken later, within four clk_acq cycles and five clk_core cycles
+after the clk_acq edge that takes it. STATUS.RUNNING is set within 100 clk_cfg
+cycles of the start write.
 
 Where requests meet
 -------------------
@@ -527,16 +534,19 @@ Where requests meet
        active readout is aborted.
    * - command and a start
      - The start aborts an active readout. A GO while STARTING is refused.
-   * - command registers written during a readout
-     - The active readout keeps the values copied at its acceptance. The new
-       values apply to the next GO.
+   * - command registers written after a GO
+     - A readout uses the command registers and RAW_BASE as they stand after
+       its GO write. Later writes apply to the next GO.
    * - roll and zoom
      - A GO while CTRL.ROLL is 1 is refused. Setting ROLL aborts an active
        readout. Records written before the abort leave ahead of any roll entry.
        While the aborted readout ends, its remaining records are discarded and
        roll entries may enter the output FIFO.
-   * - roll entry in flight and a change of CTRL.ROLL
-     - The entry is delivered or dropped (order free).
+   * - roll entry and a change of CTRL.ROLL or CTRL.RUN
+     - An entry whose column's last word is taken between 30 clk_core cycles
+       before and 8 clk_acq cycles after a write that changes CTRL.ROLL or
+       CTRL.RUN may be delivered or dropped (order free). Earlier and later
+       entries follow the mode.
    * - RUN and ROLL written together
      - One change. A readout is aborted once. A start with ROLL set enters roll
        mode at RUNNING. Clearing RUN and setting ROLL stops acquisition, and no

@@ -317,9 +317,8 @@ A GO write issues the command. It is refused, with the CMD_REFUSED event and
 READOUT_STATUS.REFUSED, when a field is out of range, when CTRL.ROLL is 1, when
 STATUS.STARTING is 1, when a readout is active (ending included), or when
 rst_acq_n or rst_pix_n is in effect as seen in clk_core. A refused command
-changes nothing else. The command fields and RAW_BASE are copied at the first
-ZOOM edge after acceptance, so writes to them during a readout apply to the next
-command.
+changes nothing else. A readout uses the command registers and RAW_BASE as they
+stand after its GO write. Later writes apply to the next GO.
 
 Snapshot and deliverable columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,19 +507,24 @@ End, abort and status
 ~~~~~~~~~~~~~~~~~~~~~
 
 A readout ends normally when its last deliverable record has been written to the
-output FIFO (or at once when D = 0), every tag has returned, the request port
-register is empty and no pyramid read is in flight. It is aborted by an ABORT write, a write
-that changes CTRL.RUN, CTRL.ROLL going to 1, and rst_cfg_n, rst_pix_n or
-rst_acq_n. After an abort no further request is issued, and every outstanding
-response and pyramid read is still taken and dropped. The ZOOM region stays open while the readout ends,
-whatever the output FIFO holds, and records not yet written to the output FIFO
-are discarded before it, so an aborted readout can end while the FIFO is full.
+output FIFO (or, when D = 0, once its start sequence is done, without a
+request), every tag has returned, the request port register is empty and no
+pyramid read is in flight. It is aborted by an ABORT write, a write that changes
+CTRL.RUN, CTRL.ROLL going to 1, and rst_cfg_n, rst_pix_n or rst_acq_n. No new
+request is presented later than the third clk_core edge after the abort (the
+clk_cfg edge at which its write is performed or the registers enter reset, or
+the fall of rst_acq_n or rst_pix_n). A request already presented stays until the
+hub takes it, and every outstanding response and pyramid read is still taken and
+dropped. The ZOOM region stays open while the readout ends, whatever the output
+FIFO holds, and records not yet written to the output FIFO are discarded before
+it, so an aborted readout can end while the FIFO is full.
 
-When a readout ends, READOUT_DONE is set, READOUT_STATUS.ACTIVE falls,
+When a readout ends, READOUT_STATUS.ACTIVE falls, READOUT_DONE is set after it,
 READOUT_STATUS.COLUMNS gives the records written to the output FIFO (D after a
 normal end) and READOUT_STATUS.ABORTED tells an abort apart. While a readout is
 active, COLUMNS counts the records written so far. A reset of clk_core ends a
-readout at once and returns READOUT_STATUS to 0 without READOUT_DONE.
+readout at once and returns READOUT_STATUS to 0. READOUT_DONE and CMD_REFUSED
+may be set around the reset (see `Resets`_).
 
 Roll mode
 ---------
@@ -535,9 +539,11 @@ A roll entry is sent only if roll mode, as seen in clk_acq, is 1 when its column
 completes. On clk_core it passes the writer only while the writer is running,
 and it goes to the output FIFO when CTRL.ROLL is 1 and the FIFO has room. With
 CTRL.ROLL 1 and no room it is dropped, ROLL_OVERRUNS counts it one clk_core
-cycle after the drop (saturating at 65,535) and the ROLL_OVERRUN event is set. With CTRL.ROLL 0 it
-is dropped silently. Around a change of CTRL.ROLL an entry already in flight may
-be delivered or dropped.
+cycle after the drop (saturating at 65,535) and the ROLL_OVERRUN event is set.
+With CTRL.ROLL 0 it is dropped silently. An entry whose column's last word is
+taken between 30 clk_core cycles before and 8 clk_acq cycles after a write that
+changes CTRL.ROLL or CTRL.RUN may be delivered or dropped. Earlier and later
+entries follow the mode.
 
 The width is at least 2 words because the entry FIFO pops one word per core
 cycle. One word a clk_acq cycle at W = 2 gives at most 62.5 M entries/s against
@@ -575,9 +581,10 @@ STATUS.RUNNING is CTRL.RUN and the writer's running state together, and
 STATUS.STARTING is CTRL.RUN without that state. From the write to RUNNING takes
 about 21 clk_cfg cycles. Readout commands are refused while STARTING. Entries
 that the writer pops before it runs are dropped, so no entry of the previous
-acquisition is written after the start. The front end holds ``acq_valid`` low
-from the write until RUNNING reads 1, so the hub and the block both number the
-first valid word after as word 0.
+acquisition is written after the start. Roll entries already in the output FIFO
+still leave, ahead of those of the new acquisition. The front end holds
+``acq_valid`` low from the write until RUNNING reads 1, so the hub and the block
+both number the first valid word after as word 0.
 
 A stop is a write that clears CTRL.RUN, and RUNNING falls with it. clk_acq
 leaves RUN when the synchronized RUN falls, and the ACQ gate stays open for 8
@@ -674,8 +681,9 @@ reset by rst_pix_n alone, so a record that it offers stays offered through a
 reset of clk_core and can still be taken. The registers see the three clk_core
 resets (of clk_core, of the entry FIFO and of the output FIFO) through a
 two-flop synchronizer into clk_cfg. While a reset of clk_core or clk_acq is seen
-there, CTRL.RUN reads 0 and a write that sets it has no effect. In test mode
-every ``rdd_reset_sync`` passes its reset port straight through (see `Test`_).
+there, CTRL.RUN reads 0 and a write that sets it has no effect, for the time
+given in the interface reference (Registers). In test mode every
+``rdd_reset_sync`` passes its reset port straight through (see `Test`_).
 
 .. list-table::
    :header-rows: 1
@@ -705,9 +713,10 @@ The clk_cfg reset also asserts on a clk_cfg edge, at the latest the second after
 rst_cfg_n falls, because the registers' paths into clk_core are timed. From that
 edge the registers hold their reset values and the AXI port accepts nothing.
 RESET_ENDED is set when clk_cfg, out of reset, sees a reset of clk_core or
-clk_acq clear CTRL.RUN, so resets asserted together leave EVENTS at 0. Around a
-reset of clk_core, READOUT_DONE and CMD_REFUSED may also be set (order free),
-because their toggles in clk_core are cleared by that reset.
+clk_acq clear CTRL.RUN, so resets whose ports fall in the same clk_cfg cycle as
+rst_cfg_n leave EVENTS at 0. Around a reset of clk_core, READOUT_DONE and
+CMD_REFUSED may also be set (order free), because their toggles in clk_core are
+cleared by that reset.
 
 Minimum length
 ~~~~~~~~~~~~~~
