@@ -322,10 +322,11 @@ views: $(COMMITTED_VIEWS) $(RESULTS)/final.gds $(RESULTS)/final.v $(RESULTS)/fin
   $(RESULTS)/final_physical.v $(foreach corner,$(VIEW_CORNERS),$(RESULTS)/final_$(corner).spef)
 
 include scripts/eco.mk
+include scripts/eco2.mk
 
-# The command judges each release's layout, release 1.0 and the ECO of release 1.1, side by
-# side, and the project's own checks follow on each final netlist and layout, each printing
-# its own result line. Every step runs even when one before it failed.
+# The command judges each release's layout, release 1.0 and the ECOs of releases 1.1 and 1.2,
+# side by side, and the project's own checks follow on each final netlist and layout, each
+# printing its own result line. Every step runs even when one before it failed.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-xprop-final check-scan-shift check-outline check-clock-tree check-gated-share \
@@ -334,11 +335,14 @@ OWN_SETTINGS := SCAN_NETLIST=$(RESULTS)/final.v CLOCK_TREE_DB=$(RESULTS)/final.o
   CLOCK_TREE_SPEF=$(RESULTS)/final_slow.spef EM_IR=$(SIGNOFF_OUT)/ir EM_DB=$(RESULTS)/final.odb \
   ANTENNA_GDS=$(RESULTS)/final.gds ANTENNA_THREADS=$(THREADS)
 
-signoff: $(RESULTS)/final.gds $(RESULTS)/final.odb views eco-views $(ECO_RESULTS)/final.odb $(ECO)/design.json
+signoff: $(RESULTS)/final.gds $(RESULTS)/final.odb views eco-views $(ECO_RESULTS)/final.odb $(ECO)/design.json \
+  eco2-views $(ECO2_RESULTS)/final.odb $(ECO2)/design.json
 	@failed=0; \
-	signoff run signoff/tipton_rdd_eco.toml -j 6 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
+	signoff run signoff/tipton_rdd_eco.toml -j 5 $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) \
 	  > build/signoff-eco.log 2>&1 & eco=$$!; \
-	if signoff run signoff/tipton_rdd.toml -j 6 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); then \
+	signoff run signoff/tipton_rdd_eco2.toml -j 5 $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT) \
+	  > build/signoff-eco2.log 2>&1 & eco2=$$!; \
+	if signoff run signoff/tipton_rdd.toml -j 5 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); then \
 	  echo "signoff: the command passed on release 1.0"; \
 	else \
 	  echo "signoff: the command failed on release 1.0"; failed=1; \
@@ -356,6 +360,18 @@ signoff: $(RESULTS)/final.gds $(RESULTS)/final.odb views eco-views $(ECO_RESULTS
 	  cat build/signoff-eco.log; echo "signoff: the command failed on release 1.1"; failed=1; \
 	fi; \
 	for step in $(ECO_OWN_CHECKS) eco-wires; do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "signoff: $$step passed"; \
+	  else \
+	    echo "signoff: $$step failed"; failed=1; \
+	  fi; \
+	done; \
+	if wait $$eco2; then \
+	  cat build/signoff-eco2.log; echo "signoff: the command passed on release 1.2"; \
+	else \
+	  cat build/signoff-eco2.log; echo "signoff: the command failed on release 1.2"; failed=1; \
+	fi; \
+	for step in $(ECO2_OWN_CHECKS) eco2-wires; do \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    echo "signoff: $$step passed"; \
 	  else \
@@ -430,7 +446,8 @@ model:
 	$(MAKE) -C model
 
 # Each step runs even when an earlier one failed, and prints its own result line.
-CI_STEPS := mutants-both eco-bench-on-release-1.0 eco-bench-on-release-1.0-fault probe-survivors probe-survivors-fault check-xprop check-xprop-fault check-latency check-latency-fault check-latency-sizes \
+CI_STEPS := mutants-both eco2-mutants eco-bench-on-release-1.0 eco-bench-on-release-1.0-fault \
+  eco2-check-reset-rules eco2-check-reset-rules-on-release-1.1 eco2-check-xprop eco2-check-latency probe-survivors probe-survivors-fault check-xprop check-xprop-fault check-latency check-latency-fault check-latency-sizes \
   check-record-end check-reset-rules check-bench-small-mean-fault check-bench-idle-fault check-bench-core-reset-fault \
   check-abstract-antenna check-abstract-antenna-fault \
   place early check-floorplan check-floorplan-fault check-outline check-outline-fault

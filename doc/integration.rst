@@ -58,7 +58,7 @@ Resets
 
 ``rst_core_n``, ``rst_cfg_n``, ``rst_acq_n`` and ``rst_pix_n`` are active low
 and may be asserted and released at any time, since the block synchronizes
-their release. Each must be held low for at least 16 clk_cfg periods (272.3 ns),
+both edges in every clock that a reset clears. Each must be held low for at least 16 clk_cfg periods (272.3 ns),
 alone or together. A shorter reset can leave acquisition running after a reset
 of clk_core or clk_acq. The reset inputs are timed with a maximum delay of 8 ns
 from the port.
@@ -66,9 +66,10 @@ from the port.
 Waveform renderer
 -----------------
 
-The column port register is reset by ``rst_pix_n`` alone. A record that it
-offers when ``rst_core_n`` asserts stays offered and may be taken during that
-reset, and no further record follows until clk_core leaves reset.
+The column port register is reset by ``rst_pix_n`` alone. clk_pix takes
+``rst_core_n`` at the first or second clk_pix edge after it falls. A record that
+the port register offers after that edge stays offered and may be taken during
+the reset, and no further record follows until clk_core leaves reset.
 
 Configuration
 -------------

@@ -222,7 +222,8 @@ mean clock arrival at the block's port registers. Every port is driven by a
      - in
      - none
      - max delay 8 ns
-     - resets of the four domains, asserted asynchronously, active low
+     - resets of the four domains, active low, taken on an edge of each clock
+       that they clear
    * - ``scan_en``
      - 1
      - in
@@ -359,8 +360,8 @@ reads 0x52440004.
        clears it stops acquisition. Either aborts an active readout. A reset of
        clk_core or clk_acq clears it, and while such a reset is in effect as
        seen in clk_cfg, a write that sets it has no effect. This lasts at most
-       until the fourth clk_cfg edge after the reset port rises, and a write
-       performed from the fifth edge on starts acquisition.
+       until the fifth clk_cfg edge after the reset port rises, and a write
+       performed from the sixth edge on starts acquisition.
    * - CTRL
      - 1
      - ROLL. Roll mode. Setting it from 0 to 1 aborts an active readout.
@@ -522,13 +523,15 @@ Where requests meet
        and ABORTED 1 in either case.
    * - command and rst_core_n
      - A GO written before or while clk_core is in reset is dropped, whatever
-       the number of earlier GO writes. An active readout ends at once with
-       READOUT_STATUS at 0. READOUT_DONE and CMD_REFUSED may
-       be set around the reset (order free), and RESET_ENDED is set if CTRL.RUN
-       was 1.
+       the number of earlier GO writes. An active readout ends as clk_core
+       enters reset, with READOUT_STATUS at 0. READOUT_DONE and CMD_REFUSED
+       may be set around the reset (order free), and RESET_ENDED is set if
+       CTRL.RUN was 1.
    * - column port and rst_core_n
-     - A record already offered on ``col_data`` stays offered and may be
-       taken. No further record follows until clk_core leaves reset.
+     - clk_pix takes the reset at the first or second clk_pix edge after
+       rst_core_n falls. The record that the column port register offers after
+       that edge stays offered and may be taken intact. No further record
+       follows until clk_core leaves reset.
    * - command and rst_acq_n or rst_pix_n
      - A GO is refused while either reset is in effect as seen in clk_core. An
        active readout is aborted.
@@ -602,8 +605,9 @@ Where requests meet
    * - any port and its domain's reset
      - No transfer is accepted. ``rd_rsp_ready``, ``cfg_awready``,
        ``cfg_wready`` and ``cfg_arready`` are low, and ``rd_req_valid``,
-       ``col_valid``, ``cfg_bvalid`` and ``cfg_rvalid`` are low. The clk_cfg
-       domain enters reset at the latest at the second clk_cfg edge after
-       ``rst_cfg_n`` falls, and a transfer at an earlier edge is still
+       ``col_valid``, ``cfg_bvalid`` and ``cfg_rvalid`` are low. A domain
+       enters reset at the first edge of its clock after its reset port falls,
+       or at the second when the fall comes within a flop's setup time of the
+       first, and a transfer at that edge or an earlier one is still
        performed. A domain leaves reset within four edges of its clock after
        its reset port rises, and its ports accept transfers from then.

@@ -523,7 +523,8 @@ When a readout ends, READOUT_STATUS.ACTIVE falls, READOUT_DONE is set after it,
 READOUT_STATUS.COLUMNS gives the records written to the output FIFO (D after a
 normal end) and READOUT_STATUS.ABORTED tells an abort apart. While a readout is
 active, COLUMNS counts the records written so far. A reset of clk_core ends a
-readout at once and returns READOUT_STATUS to 0. READOUT_DONE and CMD_REFUSED
+readout at the edge at which clk_core enters reset and returns READOUT_STATUS
+to 0. READOUT_DONE and CMD_REFUSED
 may be set around the reset (see `Resets`_).
 
 Roll mode
@@ -651,11 +652,16 @@ Resets
 ------
 
 All four resets are active low. Each reset port feeds only ``rdd_reset_sync``
-instances, one in every domain that the reset must clear. Each instance asserts
-its output asynchronously and releases it through two flops, except that of
-clk_cfg, which adds a third flop without reset so that its output also asserts
-on a clk_cfg edge. All four clocks run during any reset. No port accepts a
-transfer while the logic behind it is in reset.
+instances, one in every domain that the reset must clear. The reset port clears
+the first two flops of an instance at once, and a third flop without reset takes
+their output, so the instance asserts its output on an edge of its clock and
+releases it at the third or fourth edge after the port rises. It asserts at the
+first edge after the port falls, or at the second when the fall comes within the
+third flop's setup time of the first. A flop, clock-gate enable or macro input
+therefore sees a signal that a reset clears change only just after an edge of
+its own clock, and the paths from the third flop through the cleared flops are
+timed. All four clocks run during any reset. No port accepts a transfer while
+the logic behind it is in reset.
 
 ====================  ========  ==========  ===============================================
 Instance              Clock     Reset port  Clears
@@ -680,7 +686,9 @@ FIFO's read side. The column port register (``col_valid``, ``col_data``) is
 reset by rst_pix_n alone, so a record that it offers stays offered through a
 reset of clk_core and can still be taken. The registers see the three clk_core
 resets (of clk_core, of the entry FIFO and of the output FIFO) through a
-two-flop synchronizer into clk_cfg. While a reset of clk_core or clk_acq is seen
+two-flop synchronizer into clk_cfg. The storage of both FIFOs has no reset, so a
+reset of the writing side never changes a word that the reading side may still
+read. While a reset of clk_core or clk_acq is seen
 there, CTRL.RUN reads 0 and a write that sets it has no effect, for the time
 given in the interface reference (Registers). In test mode every
 ``rdd_reset_sync`` passes its reset port straight through (see `Test`_).
@@ -694,7 +702,8 @@ given in the interface reference (Registers). In test mode every
    * - rst_core_n
      - Every clk_core flop and both sides of the entry FIFO and of the output
        FIFO are reset. CTRL.RUN is cleared, with RESET_ENDED if it was 1. Any readout
-       ends at once with READOUT_STATUS at 0. The word and block counts read 0
+       ends as clk_core enters reset, with READOUT_STATUS at 0. The word and
+       block counts read 0
        until the next start.
    * - rst_acq_n
      - Every clk_acq flop and both sides of the entry FIFO are reset. The
@@ -709,9 +718,12 @@ given in the interface reference (Registers). In test mode every
      - Every register takes its reset value, so RUN and ROLL clear, any readout
        is aborted, and acquisition stops normally with the record kept.
 
-The clk_cfg reset also asserts on a clk_cfg edge, at the latest the second after
-rst_cfg_n falls, because the registers' paths into clk_core are timed. From that
-edge the registers hold their reset values and the AXI port accepts nothing.
+Each domain thus enters reset at the first or second edge of its clock after its
+reset port falls. From that edge its flops hold their reset values and its ports
+accept nothing, and a transfer at that edge or an earlier one is still
+performed. In
+clk_pix this keeps the column port register, which rst_core_n does not clear,
+away from the output FIFO's read side while that side is cleared.
 RESET_ENDED is set when clk_cfg, out of reset, sees a reset of clk_core or
 clk_acq clear CTRL.RUN, so resets whose ports fall in the same clk_cfg cycle as
 rst_cfg_n leave EVENTS at 0. Around a reset of clk_core, READOUT_DONE and
@@ -737,32 +749,34 @@ must see RUN at 0 before the entry FIFO's write side leaves reset.
      - 2 clk_cfg edges
      - 34.0 ns
    * - rst_core_n seen in clk_cfg, RUN cleared and RESET_ENDED set
-     - 3 + 1 clk_cfg edges
-     - 68.1 ns
+     - 2 clk_core edges, then 3 + 1 clk_cfg edges
+     - 85.1 ns
    * - rst_acq_n seen in clk_core, then in clk_cfg, RUN cleared and RESET_ENDED set
-     - 3 clk_core edges, then 3 + 1 clk_cfg edges
-     - 93.6 ns
+     - 2 clk_core edges, then 3 + 1 clk_cfg edges
+     - 85.1 ns
    * - RUN at 0 through the clk_acq synchronizer and the reducer's state (rst_core_n alone)
-     - 68.1 ns, then 3 + 1 clk_acq edges
-     - 100.1 ns
+     - 85.1 ns, then 3 + 1 clk_acq edges
+     - 117.1 ns
    * - rst_acq_n or rst_pix_n seen in clk_core, readout abort registered
      - 3 clk_core edges
      - 25.5 ns
    * - FIFO sides and port flops
-     - asynchronous assertion
-     - 0
+     - 2 edges of their clock
+     - 26.9 ns
 
 A two-flop synchronizer counts three edges at worst because its input can change
-just after an edge. The fourth row needs 100.1 ns before the clk_acq side of the
-entry FIFO leaves reset, which comes at least two clk_acq edges (16 ns) after
-rst_core_n rises, so rst_core_n needs 84.1 ns. In the same way rst_acq_n needs
-93.6 - 16 = 77.6 ns, because RUN must read 0 before the reducer's synchronizer
-leaves reset. The required 272.3 ns leaves 172 ns of margin over the longest
-chain and gives the slowest clock (clk_cfg) 16 edges.
+just after an edge, and an instance of ``rdd_reset_sync`` asserts at the second
+edge at worst for the same reason. The fourth row needs 117.1 ns before the
+clk_acq side of the entry FIFO leaves reset, which comes at the third clk_acq
+edge after rst_core_n rises at the earliest, over 16 ns later, so rst_core_n
+needs 101.1 ns. In the same way rst_acq_n needs 85.1 - 16 = 69.1 ns, because RUN
+must read 0 before the reducer's synchronizer leaves reset. The required
+272.3 ns leaves 155 ns of margin over the longest chain and gives the slowest
+clock (clk_cfg) 16 edges.
 
 When a reset is released, its domain leaves reset within four edges of its own
-clock (two or three through ``rdd_reset_sync``, one more for clk_cfg). From then
-its ports accept transfers.
+clock (three or four through ``rdd_reset_sync``). From then its ports accept
+transfers.
 
 Clocks and crossings
 --------------------
@@ -1342,5 +1356,5 @@ walker column ends                         28.16              (B + 2) x 2^24 < 2
                                                               because a walk stops at the first
                                                               column past the record
 latency at step 1.0, B = 4                 13 cycles          budget 14
-reset length                               272.3 ns           longest chain 100.1 ns
+reset length                               272.3 ns           longest chain 117.1 ns
 =========================================  =================  ======================================
