@@ -606,8 +606,9 @@ Where requests meet
      - No transfer is accepted. ``rd_rsp_ready``, ``cfg_awready``,
        ``cfg_wready`` and ``cfg_arready`` are low, and ``rd_req_valid``,
        ``col_valid``, ``cfg_bvalid`` and ``cfg_rvalid`` are low. A domain
-       enters reset at the first edge of its clock after its reset port falls,
-       or at the second when the fall comes within a flop's setup time of the
-       first, and a transfer at that edge or an earlier one is still
-       performed. A domain leaves reset within four edges of its clock after
-       its reset port rises, and its ports accept transfers from then.
+       enters reset at the first edge of its clock after its reset port falls
+       (the second for clk_core), or one edge later when the fall comes within
+       a flop's setup time of that edge, and a transfer at that edge or an
+       earlier one is still performed. A domain leaves reset within five edges
+       of its clock after its reset port rises, and its ports accept transfers
+       from then.

@@ -128,24 +128,47 @@ the one it knows. The derived deck is not kept in the repository. The check
 runs it with KLayout on the GDS and passes when the report holds no marker;
 it fails when KLayout stops, writes no report or names no antenna rule.
 
+Reset assertion paths
+---------------------
+
+From release 1.2 every reset synchronizer asserts its output on an edge of its
+clock, so a flop that the reset clears changes a clock-to-output delay plus the
+reset net's delay after that edge, and whatever reads the flop must settle
+before the next edge. The sign-off command's timing, like OpenSTA by default,
+ends such paths at the reset pins and judges only recovery and removal there.
+``eco2-check-reset-assert`` times them through the clear arcs: for each of the
+eight instances it reads the final database and the corner's SPEF
+(``DATABASE``, ``SPEF``, ``CORNER``), enables OpenSTA's preset and clear arcs,
+collects the flops that the instance's output clears through buffers, inverters
+and the FIFO ANDs, and takes the worst setup and hold path from its last flop
+to every pin that those flops feed. A path that ends at a flop which the same
+instance clears is left out, because that flop is held in reset at the next
+edge, and so is one that ends in storage whose contents the reset's port
+discards: a FIFO's words when the port clears both its sides, and under
+rst_core_n the reorder and pyramid macros. Every other endpoint must meet the
+period, or the check fails and names the cleared flop through which the missed
+endpoints are reached. It runs at the slow and fast corners.
+
 Fault demonstrations
 --------------------
 
 Each check has a ``-fault`` target that runs it on a spoiled copy of its input
 and passes only if the check fails for the planted reason.
 
-==============================  =======================================================  ============================================
-target                          spoiled input                                            expected result
-==============================  =======================================================  ============================================
-``check-outline-fault``         core and die one row lower; outline two 2:1 steps        2:1 fails; utilization fails
-                                smaller
-``check-tm2-fault``             six TopMetal2 pairs, three of them against TM2.bR        exactly 3 markers
-                                (wide pair, wide beside narrow, ring notch) and three
-                                within it (5 um apart, 4.9 um wide, 40 um run)
-``check-em-fault``              one TopVia1 array of VDD at 20 mA; one line cut short    TopVia1 over its limit; the line is not read
-``check-antenna-strict-fault``  a GDS of one inverter whose input carries a 400 x 0.27   markers (12: Ant.b on Metal2 to TopMetal2)
-                                um Metal2 line through a Via1, with no diode
-==============================  =======================================================  ============================================
+==================================  =======================================================  ============================================
+target                              spoiled input                                            expected result
+==================================  =======================================================  ============================================
+``check-outline-fault``             core and die one row lower; outline two 2:1 steps        2:1 fails; utilization fails
+                                    smaller
+``check-tm2-fault``                 six TopMetal2 pairs, three of them against TM2.bR        exactly 3 markers
+                                    (wide pair, wide beside narrow, ring notch) and three
+                                    within it (5 um apart, 4.9 um wide, 40 um run)
+``check-em-fault``                  one TopVia1 array of VDD at 20 mA; one line cut short    TopVia1 over its limit; the line is not read
+``check-antenna-strict-fault``      a GDS of one inverter whose input carries a 400 x 0.27   markers (12: Ant.b on Metal2 to TopMetal2)
+                                    um Metal2 line through a Via1, with no diode
+``eco2-check-reset-assert-fault``   release 1.1's layout, whose synchronizers assert with    fails on the seven instances without an
+                                    the port                                                 edge-asserting flop
+==================================  =======================================================  ============================================
 
 Results
 -------

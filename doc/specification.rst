@@ -657,11 +657,30 @@ the first two flops of an instance at once, and a third flop without reset takes
 their output, so the instance asserts its output on an edge of its clock and
 releases it at the third or fourth edge after the port rises. It asserts at the
 first edge after the port falls, or at the second when the fall comes within the
-third flop's setup time of the first. A flop, clock-gate enable or macro input
+third flop's setup time of the first. The three instances of clk_core have one
+more flop without reset ahead of the third, so they assert one edge later and
+release at the fourth or fifth edge. A flop, clock-gate enable or macro input
 therefore sees a signal that a reset clears change only just after an edge of
-its own clock, and the paths from the third flop through the cleared flops are
-timed. All four clocks run during any reset. No port accepts a transfer while
-the logic behind it is in reset.
+its own clock, and every path from the last flop of an instance through the
+flops it clears must settle within one period of that clock. All four clocks
+run during any reset. No port accepts a transfer while the logic behind it is in
+reset.
+
+Five flops of clk_core feed logic outside their reset through paths that take
+most of a period, so the reset net reaches them too late in the cycle for those
+paths. They also load their reset value through their data input at the edge
+where their reset asserts, from the flop ahead in the clk_core instances, whose
+output is the value that the instance's output takes at the next edge:
+
+=====================================  ======================  =======================================
+Flop                                   Reset ports             Read by
+=====================================  ======================  =======================================
+``u_output.rec_ready``                 rst_core_n, rst_pix_n   readout control, mapper, reorder buffer
+``u_entry_fifo.empty_q`` (read side)   rst_core_n, rst_acq_n   mapper's read queue, pyramid bank
+``u_pyramid_writer.pyr_busy``          rst_core_n, rst_acq_n   mapper's read queue, pyramid bank
+``u_pyramid_writer.acq_running_core``  rst_core_n, rst_acq_n   mapper's read queue, pyramid bank
+``u_pyramid_writer.wr_fine_hi``        rst_core_n, rst_acq_n   mapper's read queue
+=====================================  ======================  =======================================
 
 ====================  ========  ==========  ===============================================
 Instance              Clock     Reset port  Clears
@@ -719,7 +738,7 @@ given in the interface reference (Registers). In test mode every
        is aborted, and acquisition stops normally with the record kept.
 
 Each domain thus enters reset at the first or second edge of its clock after its
-reset port falls. From that edge its flops hold their reset values and its ports
+reset port falls (the second or third for clk_core). From that edge its flops hold their reset values and its ports
 accept nothing, and a transfer at that edge or an earlier one is still
 performed. In
 clk_pix this keeps the column port register, which rst_core_n does not clear,
@@ -749,34 +768,34 @@ must see RUN at 0 before the entry FIFO's write side leaves reset.
      - 2 clk_cfg edges
      - 34.0 ns
    * - rst_core_n seen in clk_cfg, RUN cleared and RESET_ENDED set
-     - 2 clk_core edges, then 3 + 1 clk_cfg edges
-     - 85.1 ns
+     - 3 clk_core edges, then 3 + 1 clk_cfg edges
+     - 93.6 ns
    * - rst_acq_n seen in clk_core, then in clk_cfg, RUN cleared and RESET_ENDED set
-     - 2 clk_core edges, then 3 + 1 clk_cfg edges
-     - 85.1 ns
+     - 3 clk_core edges, then 3 + 1 clk_cfg edges
+     - 93.6 ns
    * - RUN at 0 through the clk_acq synchronizer and the reducer's state (rst_core_n alone)
-     - 85.1 ns, then 3 + 1 clk_acq edges
-     - 117.1 ns
+     - 93.6 ns, then 3 + 1 clk_acq edges
+     - 125.6 ns
    * - rst_acq_n or rst_pix_n seen in clk_core, readout abort registered
-     - 3 clk_core edges
-     - 25.5 ns
+     - 4 clk_core edges
+     - 34.0 ns
    * - FIFO sides and port flops
-     - 2 edges of their clock
+     - 2 edges of their clock, 3 of clk_core
      - 26.9 ns
 
 A two-flop synchronizer counts three edges at worst because its input can change
 just after an edge, and an instance of ``rdd_reset_sync`` asserts at the second
-edge at worst for the same reason. The fourth row needs 117.1 ns before the
-clk_acq side of the entry FIFO leaves reset, which comes at the third clk_acq
-edge after rst_core_n rises at the earliest, over 16 ns later, so rst_core_n
-needs 101.1 ns. In the same way rst_acq_n needs 85.1 - 16 = 69.1 ns, because RUN
-must read 0 before the reducer's synchronizer leaves reset. The required
-272.3 ns leaves 155 ns of margin over the longest chain and gives the slowest
-clock (clk_cfg) 16 edges.
+edge at worst (the third in clk_core) for the same reason. The fourth row needs
+125.6 ns before the clk_acq side of the entry FIFO leaves reset, which comes at
+the third clk_acq edge after rst_core_n rises at the earliest, over 16 ns later,
+so rst_core_n needs 109.6 ns. In the same way rst_acq_n needs 93.6 - 16 =
+77.6 ns, because RUN must read 0 before the reducer's synchronizer leaves reset.
+The required 272.3 ns leaves 146 ns of margin over the longest chain and gives
+the slowest clock (clk_cfg) 16 edges.
 
-When a reset is released, its domain leaves reset within four edges of its own
-clock (three or four through ``rdd_reset_sync``). From then its ports accept
-transfers.
+When a reset is released, its domain leaves reset within five edges of its own
+clock (three or four through ``rdd_reset_sync``, four or five in clk_core). From
+then its ports accept transfers.
 
 Clocks and crossings
 --------------------
@@ -1356,5 +1375,5 @@ walker column ends                         28.16              (B + 2) x 2^24 < 2
                                                               because a walk stops at the first
                                                               column past the record
 latency at step 1.0, B = 4                 13 cycles          budget 14
-reset length                               272.3 ns           longest chain 117.1 ns
+reset length                               272.3 ns           longest chain 125.6 ns
 =========================================  =================  ======================================

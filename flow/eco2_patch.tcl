@@ -98,50 +98,38 @@ foreach line [split [string trim [read $file]] "\n"] {
 close $file
 
 # reset synchronizers
-# Each synchronizer gains a third flop without reset behind its second, so that its output
-# asserts on a clock edge. Every load of the second flop moves to the new flop, which also
-# follows the second flop in its scan chain and shares its clock leaf where there is room.
-set synchronizers {u_reset_core u_reset_acq_core u_reset_pix_core u_reset_acq u_reset_core_acq u_reset_pix
-  u_reset_core_pix}
+# Each synchronizer gains a flop without reset behind its second, so that its output asserts
+# on a clock edge, and those of clk_core gain one more ahead of it. Every load of the second
+# flop moves to the last new flop. The new flops follow the second in its scan chain and
+# share its clock leaf where there is room.
+set synchronizers {u_reset_core 1 u_reset_acq_core 1 u_reset_pix_core 1 u_reset_acq 0 u_reset_core_acq 0
+  u_reset_pix 0 u_reset_core_pix 0}
 set new_flops {}
-foreach sync $synchronizers {
-  set release_name "$sync.release_q\$_DFF_PN0_"
-  set release [$block findInst $release_name]
-  if {$release eq "NULL"} {
-    error "eco: the layout holds no $release_name"
-  }
-  set release_net [[$release findITerm Q] getNet]
-  set name "$sync.g_sync_assert.assert_q\$_DFF_P_"
+set ahead_nets {}
+proc new_flop {name sibling data} {
+  global block flop_master added new_flops max_fanout
   set inst [odb::dbInst_create $block $flop_master $name]
-  lassign [$release getLocation] x y
+  lassign [$sibling getLocation] x y
   $inst setLocation $x $y
-  $inst setOrient [$release getOrient]
+  $inst setOrient [$sibling getOrient]
   $inst setPlacementStatus PLACED
   lappend added $name
   lappend new_flops $name
-
-  set output [odb::dbNet_create $block "$sync.g_sync_assert.assert_q"]
-  set moved 0
-  foreach iterm [$release_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $output
-      incr moved
-    }
-  }
-  [$inst findITerm Q] connect $output
-  [$inst findITerm D] connect $release_net
-  [$inst findITerm SCD] connect $release_net
-  [$inst findITerm SCE] connect [[$release findITerm SCE] getNet]
+  [$inst findITerm D] connect $data
+  [$inst findITerm SCD] connect $data
+  [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
   [$inst findITerm RESET_B] connect [add_tie $x $y]
 
-  set leaf [[$release findITerm CLK] getNet]
+  # another leaf must belong to the same branch, ungated as the synchronizer's own
+  set leaf [[$sibling findITerm CLK] getNet]
   if {[sinks_of $leaf] >= $max_fanout} {
-    set clock_root [lindex [regexp -inline {clk_[a-z]+} [$leaf getName]] 0]
+    set branch [lindex [regexp -inline {clk_[a-z]+_\S+$} [$leaf getName]] 0]
     set leaf ""
     set best ""
     foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_*_${clock_root}* [$net getName]]} {
+      set net_name [$net getName]
+      if {[$net getSigType] ne "CLOCK" || ![string match clknet_*leaf_* $net_name]
+          || [lindex [regexp -inline {clk_[a-z]+_\S+$} $net_name] 0] ne $branch} {
         continue
       }
       if {[sinks_of $net] >= $max_fanout} {
@@ -158,22 +146,98 @@ foreach sync $synchronizers {
       }
     }
     if {$leaf eq ""} {
-      error "eco: no leaf of $clock_root has room for $name"
+      error "eco: no leaf of $branch has room for $name"
     }
   }
   [$inst findITerm CLK] connect $leaf
-  note [format "%s behind %s, %d loads moved, clock leaf %s (%d sinks)" $name $release_name $moved \
-    [$leaf getName] [sinks_of $leaf]]
+  note [format "%s joins clock leaf %s (%d sinks)" $name [$leaf getName] [sinks_of $leaf]]
+  return $inst
+}
 
-  # the chain runs through the new flop after the second flop
-  set index [lsearch -index 1 -exact $chains [db_name $release_name]]
-  if {$index < 0} {
-    set index [lsearch -index 1 -exact $chains $release_name]
+foreach {sync ahead} $synchronizers {
+  set release_name "$sync.release_q\$_DFF_PN0_"
+  set release [$block findInst $release_name]
+  if {$release eq "NULL"} {
+    error "eco: the layout holds no $release_name"
   }
+  set release_net [[$release findITerm Q] getNet]
+  set loads {}
+  foreach iterm [$release_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+
+  set chain_names {}
+  set data $release_net
+  if {$ahead} {
+    set name "$sync.rst_next_n\$_DFF_P_"
+    set inst [new_flop $name $release $data]
+    set data [odb::dbNet_create $block "$sync.rst_next_n"]
+    [$inst findITerm Q] connect $data
+    dict set ahead_nets $sync $data
+    lappend chain_names $name
+  }
+  set name "$sync.g_sync_assert.assert_q\$_DFF_P_"
+  set inst [new_flop $name $release $data]
+  set output [odb::dbNet_create $block "$sync.g_sync_assert.assert_q"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm Q] connect $output
+  lappend chain_names $name
+  note "$sync: [llength $loads] loads of $release_name moved to $name"
+
+  # the chain runs through the new flops after the second flop
+  set index [lsearch -index 1 -exact $chains $release_name]
   if {$index < 0} {
     error "eco: $release_name is in no scan chain"
   }
-  set chains [linsert $chains [expr {$index + 1}] [list [lindex $chains $index 0] [db_name $name]]]
+  set chain [lindex $chains $index 0]
+  foreach chain_name [lreverse $chain_names] {
+    set chains [linsert $chains [expr {$index + 1}] [list $chain [db_name $chain_name]]]
+  }
+}
+
+# early clears
+# Flops whose cleared value reaches logic outside their reset also load it through their
+# data input at the edge where their reset asserts, from the clk_core synchronizers' flops
+# ahead. The gate goes between the flop and its data net.
+set early_clears {
+  u_output.out_room$_DFF_PN0_ sg13g2_and3_1 {A B C} u_reset_pix_core
+  u_pyramid_writer.pyr_busy$_DFF_PN0_ sg13g2_and3_1 {A B C} u_reset_acq_core
+  u_pyramid_writer.acq_running_core$_DFF_PN0_ sg13g2_and3_1 {A B C} u_reset_acq_core
+  u_pyramid_writer.wr_fine_hi$_DFF_PN0_ sg13g2_and3_1 {A B C} u_reset_acq_core
+  u_entry_fifo.empty_q$_DFF_PN1_ sg13g2_nand3b_1 {A_N B C} u_reset_acq_core
+}
+set gates 0
+foreach {flop_name master pins other} $early_clears {
+  set flop [$block findInst $flop_name]
+  if {$flop eq "NULL"} {
+    error "eco: the layout holds no $flop_name"
+  }
+  set data_pin [$flop findITerm D]
+  set data [$data_pin getNet]
+  incr gates
+  set gate [odb::dbInst_create $block [$db findMaster $master] eco2_clear_$gates]
+  lassign [$flop getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  lappend added eco2_clear_$gates
+  set gated [odb::dbNet_create $block eco2_clear_${gates}_net]
+  $data_pin disconnect
+  lassign $pins data_input core_input other_input
+  [$gate findITerm $data_input] connect $data
+  [$gate findITerm $core_input] connect [dict get $ahead_nets u_reset_core]
+  [$gate findITerm $other_input] connect [dict get $ahead_nets $other]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $gated
+    }
+  }
+  $data_pin connect $gated
+  note "$flop_name loads its reset value from u_reset_core and $other ahead, through [$gate getName] ($master)"
 }
 
 set file [open $results/eco_chains.txt w]
@@ -227,7 +291,7 @@ dict for {net_name insts} $store_nets {
     }
   }
 }
-note "[llength $new_flops] synchronizer flops and $ties tie cells added, $store_count storage flops taken off [llength $old_resets] reset nets"
+note "[llength $new_flops] synchronizer flops, $gates clear gates and $ties tie cells added, $store_count storage flops taken off [llength $old_resets] reset nets"
 
 # dead reset buffers
 # A buffer or inverter of a reset tree whose output drives nothing is removed, and so, in
@@ -306,7 +370,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 note [format "after repair: %d slew, %d capacitance, %d fanout violators" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
-set eco_pins [get_pins -of_objects [get_cells *g_sync_assert.assert_q*]]
+set eco_pins [get_pins -of_objects [get_cells {*g_sync_assert* *rst_next_n* eco2_clear_*}]]
 proc eco_slack {corner side} {
   global eco_pins
   set paths [find_timing_paths -through $eco_pins -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1]

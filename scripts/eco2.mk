@@ -120,7 +120,8 @@ ECO2_SIGNOFF_OUT := build/signoff/eco2
 ECO2_OWN_CHECKS := eco2-check-xprop-final eco2-check-scan-shift eco2-check-clock-tree eco2-check-gated-share \
   eco2-check-tm2 eco2-check-em eco2-check-antenna-strict eco2-gate-slacks eco2-check-latency eco2-check-reset-assert
 
-.PHONY: $(ECO2_OWN_CHECKS) eco2-check-xprop eco2-wires eco2-mutants eco2-check-reset-rules eco2-check-reset-rules-on-release-1.1
+.PHONY: $(ECO2_OWN_CHECKS) eco2-check-xprop eco2-wires eco2-mutants eco2-check-reset-rules eco2-check-reset-rules-on-release-1.1 \
+  eco2-check-reset-rules-fault
 
 eco2-check-xprop-final: $(ECO2_RESULTS)/final.v
 	DESIGN_FILES=$(ECO2_RESULTS)/final.v XPROP_DEFINES=-DNETLIST XPROP_OUT=$(CHECKS_OUT)/eco2-xprop-final \
@@ -166,6 +167,17 @@ eco2-check-reset-assert: $(ECO2_RESULTS)/final.odb $(ECO2_RESULTS)/final_slow.sp
 	    $(OPENROAD) scripts/check_reset_assert.tcl || exit 1; \
 	done
 
+# On release 1.1's layout the seven synchronizers without an edge-asserting flop must fail.
+.PHONY: eco2-check-reset-assert-fault
+eco2-check-reset-assert-fault: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final_slow.spef
+	mkdir -p $(LAYOUT_OUT)/eco2-reset-assert-fault
+	if CORNER=slow DATABASE=$(ECO_RESULTS)/final.odb SPEF=$(ECO_RESULTS)/final_slow.spef \
+	  $(OPENROAD) scripts/check_reset_assert.tcl > $(LAYOUT_OUT)/eco2-reset-assert-fault/check.log 2>&1; then \
+	  echo "eco2-check-reset-assert passed on release 1.1's layout"; exit 1; fi
+	test "$$(grep -c 'FAIL slow .*: no flop that asserts its output on a clock edge' \
+	  $(LAYOUT_OUT)/eco2-reset-assert-fault/check.log)" = 7
+	echo "eco2-check-reset-assert failed on the seven synchronizers of release 1.1, as it must"
+
 # The wiring that the ECO changed, read from both layouts' DEF files.
 eco2-wires: $(ECO_RESULTS)/final.def $(ECO2_RESULTS)/final.def
 	python3 scripts/eco_wires.py $(ECO_RESULTS)/final.def $(ECO2_RESULTS)/final.def
@@ -194,6 +206,35 @@ eco2-check-reset-rules-on-release-1.1: $(ECO2)/design.json $(ECO)/design.json
 	grep -q '^BENCH FAIL.*u_reset_pix_core output changed to 0 .* not at an edge' \
 	  $(CHECKS_OUT)/eco2-reset-rules-on-release-1.1/resets.log
 	echo "the reset rules of release 1.2 failed on release 1.1's RTL, as they must"
+
+# Three copies of release 1.2's RTL break one reset rule each, as for release 1.0: the first
+# flop of every synchronizer held at 1, and the reset of the column walkers' fill count or
+# of r1_tail_valid removed. Each copy must fail test=resets of the reset-rules top on its
+# own rule. The three are survivors 11, 22 and 29 of the mutants check.
+ECO2_RULES_FAULT = $(CHECKS_OUT)/eco2-reset-rules-fault
+
+eco2-check-reset-rules-fault: $(ECO2)/design.json
+	mkdir -p $(ECO2_RULES_FAULT)/sync $(ECO2_RULES_FAULT)/walker $(ECO2_RULES_FAULT)/tail
+	sed "s/meta_q <= 1'b0;/meta_q <= 1'b1;/" $(ECO2_SRC)/rtl/rdd_reset_sync.sv \
+	  > $(ECO2_RULES_FAULT)/sync/rdd_reset_sync.sv
+	sed "/window_q <= '0;/{n;/fill_q <= '0;/d}" $(ECO2_SRC)/rtl/rdd_column_walker.sv \
+	  > $(ECO2_RULES_FAULT)/walker/rdd_column_walker.sv
+	sed "/r1_tail_valid <= 1'b0;/d" $(ECO2_SRC)/rtl/rdd_column_reducer.sv \
+	  > $(ECO2_RULES_FAULT)/tail/rdd_column_reducer.sv
+	for case in "sync rdd_reset_sync u_reset_core_acq released 2 edges" \
+	    "walker rdd_column_walker flops not reset: request walker fill [1-9]" \
+	    "tail rdd_column_reducer flops not reset: .*r1_tail_valid 1"; do \
+	  read -r name module message <<< "$$case"; \
+	  ! cmp -s $(ECO2_SRC)/rtl/$$module.sv $(ECO2_RULES_FAULT)/$$name/$$module.sv || exit 1; \
+	  files="$$(cd $(ECO2_SRC) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"; \
+	  if (cd $(ECO2_SRC) && DESIGN_FILES="$${files/rtl\/$$module.sv/../../scripts/eco2-reset-rules-fault/$$name/$$module.sv}" \
+	    BENCH_NAME=eco2-check-reset-rules BENCH_OUT=../../scripts/eco2-reset-rules-fault/$$name \
+	    BENCH_TOP=reset_rules_tb BENCH_EXTRA=tests/resets/reset_rules_tb.sv BENCH_TESTS=resets \
+	    scripts/run_bench.sh); then \
+	  echo "eco2-check-reset-rules passed with $$module broken"; exit 1; fi; \
+	  grep -q "^BENCH FAIL.*$$message" $(ECO2_RULES_FAULT)/$$name/resets.log || exit 1; \
+	  echo "eco2-check-reset-rules failed on the copy of $$module, as it must"; \
+	done
 
 # picture of the ECO's area, for the run record
 $(ECO2_FLOW)/reports/eco_area.png: $(ECO_RESULTS)/final.def $(ECO2_RESULTS)/final.def $(ECO2_RESULTS)/7_3_eco.odb \

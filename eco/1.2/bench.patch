@@ -283,7 +283,7 @@ index 5f612ee..ac1564f 100644
        if (held_valid && (!col_valid || col_data != held_data))
          fail("column record withdrawn or changed before it was accepted");
 diff --git a/tb/rdd_hub.sv b/tb/rdd_hub.sv
-index b79e5a2..3547a81 100644
+index b79e5a2..ecb81dd 100644
 --- a/tb/rdd_hub.sv
 +++ b/tb/rdd_hub.sv
 @@ -20,7 +20,10 @@ module rdd_hub (
@@ -298,7 +298,7 @@ index b79e5a2..3547a81 100644
    logic     held_valid = 0;
    logic     idle_ready_low = 0;
    logic [27:0] held_address = '0;
-@@ -39,14 +42,24 @@ module rdd_hub (
+@@ -39,14 +42,25 @@ module rdd_hub (
      core_cycle <= core_cycle + 1;
    end
  
@@ -307,7 +307,8 @@ index b79e5a2..3547a81 100644
 +
 +  // Edges are counted from the fall of rst_core_n, and one in its time step counts as
 +  // before it. Such an edge may read as the first when it runs ahead of the fall
-+  // process, and the next edge corrects the count, so the checks start at the second.
++  // process, and the next edge corrects the count. The core enters reset at the
++  // second edge, whose transfers are still performed, so the checks start at the third.
    always @(posedge clk) begin
 +    if (!rst_n)
 +      fall_edges = (!was_reset || fall_time == edge_time) ? 1 : fall_edges + 1;
@@ -321,14 +322,14 @@ index b79e5a2..3547a81 100644
 -        fail("rd_req_valid high during rst_core_n");
 -      if (reset_edges > 0 && rd_rsp_ready)
 -        fail("rd_rsp_ready high during rst_core_n");
-+      if (fall_edges >= 2 && rd_req_valid)
++      if (fall_edges >= 3 && rd_req_valid)
 +        fail($sformatf("rd_req_valid high at clk_core edge %0d of rst_core_n", fall_edges));
-+      if (fall_edges >= 2 && rd_rsp_ready)
++      if (fall_edges >= 3 && rd_rsp_ready)
 +        fail($sformatf("rd_rsp_ready high at clk_core edge %0d of rst_core_n", fall_edges));
        readout_idle = 0;
        pending.delete();
        for (int tag = 0; tag < 64; tag++)
-@@ -58,7 +71,6 @@ module rdd_hub (
+@@ -58,7 +72,6 @@ module rdd_hub (
        rd_req_ready <= 1'b1;
      end else begin
        bit slot_free;
@@ -396,7 +397,7 @@ index 22cc5e0..5be46de 100644
        "reorder": watchdog_ns = 1500000.0;
        "level2": watchdog_ns = 6000000.0;
 diff --git a/tests/cases/core_reset_tags_outstanding.txt b/tests/cases/core_reset_tags_outstanding.txt
-index ea8364a..3529263 100644
+index ea8364a..c6296b0 100644
 --- a/tests/cases/core_reset_tags_outstanding.txt
 +++ b/tests/cases/core_reset_tags_outstanding.txt
 @@ -12,7 +12,8 @@ Drive
@@ -404,16 +405,16 @@ index ea8364a..3529263 100644
  
  Expect
 -  rd_req_valid and rd_rsp_ready are low during the reset.
-+  rd_req_valid and rd_rsp_ready are low from the second clk_core edge after
++  rd_req_valid and rd_rsp_ready are low from the third clk_core edge after
 +  rst_core_n falls until the end of the reset.
    CTRL.RUN reads 0 and EVENTS.RESET_ENDED is set after the reset.
    No rd_req_valid after the reset until the new command is accepted.
    The first request of the new readout carries tag 0, and its records equal
 diff --git a/tests/cases/reset_rules.txt b/tests/cases/reset_rules.txt
-index 4a1d0fb..cdcd54b 100644
+index 4a1d0fb..5864375 100644
 --- a/tests/cases/reset_rules.txt
 +++ b/tests/cases/reset_rules.txt
-@@ -6,27 +6,40 @@ Drive
+@@ -6,27 +6,51 @@ Drive
    checkers read the design's internal signals, which the sign-off bench may
    not do, so this top (tests/resets/reset_rules_tb.sv) is built and run by
    make check-reset-rules.
@@ -427,12 +428,23 @@ index 4a1d0fb..cdcd54b 100644
 -  third for clk_cfg) and no later than one edge after that, as the
 -  specification gives in Resets. A release in the same time step as a clock
 -  edge is counted and left unchecked.
-+  Each synchronizer output asserts at the latest at the second edge of its
-+  clock after its reset port falls, and is released no earlier than the
-+  third edge after the port rises and no later than the fourth, as the
-+  specification gives in Resets. An edge in the same time step as the fall
-+  counts as before it. A release in the same time step as a clock edge is
-+  counted and left unchecked.
++  Each synchronizer output asserts exactly at one edge of its clock after
++  its reset port falls and is released exactly at a later edge after the
++  port rises, as the specification gives in Resets for zero-delay
++  simulation:
++
++    Instances                                  Asserted at edge  Released at edge
++    u_reset_core, u_reset_acq_core,            2                 4
++    u_reset_pix_core (clk_core)
++    u_reset_acq, u_reset_core_acq,             1                 3
++    u_reset_pix, u_reset_core_pix,
++    u_reset_cfg
++
++  Edges are counted strictly after the change of the port, so an edge in
++  the time step of the fall or rise counts as before it. A rise in the time
++  step of an edge may be taken by that edge, and that release may then come
++  one edge earlier. Every release is checked, and an instance with no
++  checked assertion or release fails the run.
 +  In functional mode a synchronizer output changes only in the time step of
 +  a rising edge of its clock. A change at any other time fails with the
 +  instance and the time since its clock's last edge.
@@ -466,7 +478,7 @@ index 4a1d0fb..cdcd54b 100644
    A walker fill count or r1_tail_valid left without its reset keeps a stale
    value through rst_core_n. The ZOOM gate is closed from the reset until a
    command is accepted, and a command clears both fill counts with its load
-@@ -41,3 +54,6 @@ Fault runs
+@@ -41,3 +65,6 @@ Fault runs
    synchronizer's first flop reset to 1, the walkers' fill count without its
    reset, and r1_tail_valid without its reset. Each must fail test=resets on
    its own rule.
@@ -474,7 +486,7 @@ index 4a1d0fb..cdcd54b 100644
 +  whose outputs then assert with the raw port, must fail test=resets on an
 +  output change between clock edges.
 diff --git a/tests/cases/resets.txt b/tests/cases/resets.txt
-index e9e7e73..d12b0c0 100644
+index e9e7e73..8ac9075 100644
 --- a/tests/cases/resets.txt
 +++ b/tests/cases/resets.txt
 @@ -14,20 +14,41 @@ Drive
@@ -504,7 +516,7 @@ index e9e7e73..d12b0c0 100644
 -  the record already presented at the column port is taken.
 +  No transfer is accepted on a port while its domain is in reset, counted
 +  in edges after the fall, with an edge in the time step of the fall
-+  counting as before it: rd_req_valid and rd_rsp_ready low from the second
++  counting as before it: rd_req_valid and rd_rsp_ready low from the third
 +  clk_core edge after rst_core_n falls, col_valid low from the second
 +  clk_pix edge after rst_pix_n falls, no AXI transfer from the second
 +  clk_cfg edge after rst_cfg_n falls, and the AXI readies and response
@@ -526,21 +538,23 @@ index e9e7e73..d12b0c0 100644
    After rst_cfg_n the registers read their reset values, the write presented
    through the reset is performed once, and the record is kept and reads out.
 diff --git a/tests/resets/reset_rules_tb.sv b/tests/resets/reset_rules_tb.sv
-index bdb1355..766d31e 100644
+index bdb1355..efee1cb 100644
 --- a/tests/resets/reset_rules_tb.sv
 +++ b/tests/resets/reset_rules_tb.sv
-@@ -1,80 +1,101 @@
- // A synchronizer of STAGES flops releases its output at the STAGES-th edge
+@@ -1,82 +1,138 @@
+-// A synchronizer of STAGES flops releases its output at the STAGES-th edge
 -// after its input rises, or one later, and never earlier. One with EDGE_ASSERT
 -// asserts at the latest at the second edge after the fall, the others at once.
-+// after its input rises, or one later, and never earlier. It asserts at the
-+// latest at the second edge after the fall, and in functional mode its output
-+// changes only in the time step of a rising edge of its clock.
++// A synchronizer asserts its output exactly at the ASSERTS-th edge of its clock
++// after its input falls and releases it exactly at the RELEASES-th edge after the
++// input rises. In functional mode its output changes only in the time step of a
++// rising edge of its clock.
  module reset_release_check #(
    parameter string NAME = "",
 -  parameter int    STAGES = 2,
 -  parameter bit    EDGE_ASSERT = 1'b0
-+  parameter int    STAGES = 3
++  parameter int    ASSERTS = 1,
++  parameter int    RELEASES = 3
  ) (
    input logic clk,
 +  input logic test_mode,
@@ -555,28 +569,42 @@ index bdb1355..766d31e 100644
    realtime edge_time = -1.0;
    realtime rise_time = -1.0;
 +  realtime fall_time = -1.0;
-+  bit      low_at_edge = 0;
-+  int      fall_edges = 0;
-+  int      rise_edges = 0;
++  int      edges = 0;
++  int      fall_mark = 0;
++  int      rise_mark = 0;
    bit      armed = 0;
++  bit      high_at_fall = 0;
++  bit      asserted = 0;
    bit      tied = 0;
    bit      reported = 0;
    int      releases = 0;
++  int      checked_releases = 0;
    int      tied_releases = 0;
--
++  int      checked_asserts = 0;
++  int      tied_asserts = 0;
++  bit      fall_tied = 0;
++  int      changes = 0;
++  int      stray_changes = 0;
+ 
 -  always @(posedge clk) begin
 -    edges++;
 -    edge_time = $realtime;
 -    if (rise_time == $realtime)
 -      tied = 1;
 -  end
-+  int      changes = 0;
-+  int      stray_changes = 0;
- 
+-
++  // Edges are counted strictly after each change of the input, so an edge in its
++  // time step counts as before it whichever process runs first. The marks hold the
++  // number of edges up to and including that time step.
    always @(negedge reset_n) begin
 -    fall_edge = edges;
+-    armed = 1;
 +    fall_time = $realtime;
-     armed = 1;
++    fall_mark = edges;
++    fall_tied = (edge_time == $realtime);
++    high_at_fall = released_n;
++    asserted = 0;
++    armed = !test_mode;
    end
  
 -  // A release in the same time step as a clock edge may count that edge or
@@ -584,28 +612,25 @@ index bdb1355..766d31e 100644
    always @(posedge reset_n) begin
 -    rise_edge = edges;
      rise_time = $realtime;
--    tied = (edge_time == $realtime);
-     if (armed)
++    rise_mark = edges;
+     tied = (edge_time == $realtime);
+-    if (armed)
++    if (armed && asserted)
        releases++;
    end
  
 -  // sampled away from the clock edge
-+  // Edges are counted from each change of the input, and one in its time step
-+  // counts as before it. Such an edge may be counted as the first when it runs
-+  // ahead of the input's process, and the next edge corrects the count. A release
-+  // in the same time step as an edge may take that edge or not, so it is left
-+  // unchecked.
 +  always @(posedge clk) begin
-+    if (!reset_n) begin
-+      fall_edges = (!low_at_edge || fall_time == edge_time) ? 1 : fall_edges + 1;
-+    end else if (low_at_edge || rise_time == edge_time) begin
-+      rise_edges = 1;
-+      tied = (rise_time == edge_time);
-+    end else begin
-+      rise_edges++;
-+    end
-+    low_at_edge = !reset_n;
++    edges++;
 +    edge_time = $realtime;
++    if (fall_time == $realtime) begin
++      fall_mark = edges;
++      fall_tied = 1;
++    end
++    if (rise_time == $realtime) begin
++      rise_mark = edges;
++      tied = 1;
++    end
 +  end
 +
 +  // The clock process of this time step has run before the design's flops
@@ -623,38 +648,61 @@ index bdb1355..766d31e 100644
 +    end
 +  end
 +
-+  // sampled away from the clock edge, against the input as the last edge saw it
++  // Sampled away from the clock edge. A rise in the time step of an edge may be
++  // taken by that edge or not, so its release may come one edge early.
    always @(negedge clk) begin
 -    longint after;
++    int after;
++    int earliest;
++    if (test_mode)
++      armed = 0;
      if (armed && !reported) begin
 -      if (reset_n) begin
 -        after = edges - rise_edge;
-+      if (!low_at_edge) begin
-         if (tied) begin
+-        if (tied) begin
 -          if (after == 1)
-+          if (rise_edges == 1)
-             tied_releases++;
+-            tied_releases++;
 -        end else if (after < STAGES && released_n) begin
-+        end else if (rise_edges < STAGES && released_n) begin
-           fail($sformatf("%s released %0d edges of its clock after its input rose, through %0d flops", NAME,
+-          fail($sformatf("%s released %0d edges of its clock after its input rose, through %0d flops", NAME,
 -                         after, STAGES));
-+                         rise_edges, STAGES));
++      if (!reset_n) begin
++        after = edges - fall_mark;
++        if (after < ASSERTS && !released_n && high_at_fall) begin
++          fail($sformatf("%s asserted %0d edges of its clock after its input fell, not %0d", NAME, after,
++                         ASSERTS));
            reported = 1;
 -        end else if (after > STAGES + 1 && !released_n) begin
 -          fail($sformatf("%s still in reset %0d edges after its input rose", NAME, after));
--          reported = 1;
--        end
++        end else if (after >= ASSERTS && released_n) begin
++          fail($sformatf("%s not asserted %0d edges after its input fell", NAME, after));
+           reported = 1;
++        end else if (after == ASSERTS && high_at_fall) begin
++          checked_asserts++;
++          if (fall_tied)
++            tied_asserts++;
+         end
 -      end else begin
 -        after = edges - fall_edge;
 -        if (released_n && (!EDGE_ASSERT || after >= 2)) begin
 -          fail($sformatf("%s not asserted %0d edges after its input fell", NAME, after));
-+        end else if (rise_edges > STAGES + 1 && !released_n) begin
-+          fail($sformatf("%s still in reset %0d edges after its input rose", NAME, rise_edges));
++        if (!released_n)
++          asserted = 1;
++      end else if (asserted) begin
++        after = edges - rise_mark;
++        earliest = tied ? RELEASES - 1 : RELEASES;
++        if (after < earliest && released_n) begin
++          fail($sformatf("%s released %0d edges of its clock after its input rose, through %0d flops", NAME,
++                         after, RELEASES));
++          reported = 1;
++        end else if (after >= RELEASES && !released_n) begin
++          fail($sformatf("%s still in reset %0d edges after its input rose", NAME, after));
            reported = 1;
++        end else if (after == RELEASES) begin
++          checked_releases++;
++          if (tied)
++            tied_releases++;
++          armed = 0;
          end
-+      end else if (released_n && fall_edges >= 2) begin
-+        fail($sformatf("%s not asserted %0d edges after its input fell", NAME, fall_edges));
-+        reported = 1;
        end
      end
    end
@@ -662,12 +710,18 @@ index bdb1355..766d31e 100644
    final begin
 -    $display("reset rules: %s released %0d times, %0d of them on a clock edge and not checked", NAME, releases,
 -             tied_releases);
-+    $display("reset rules: %s released %0d times, %0d of them on a clock edge and not checked, %0d of %0d output changes away from an edge",
-+             NAME, releases, tied_releases, stray_changes, changes);
-     if (releases == tied_releases)
-       $display("reset rules: FAIL, no release of %s was checked", NAME);
+-    if (releases == tied_releases)
+-      $display("reset rules: FAIL, no release of %s was checked", NAME);
++    $display("reset rules: %s asserted at edge %0d after %0d falls (%0d in the time step of an edge), released at edge %0d after %0d rises (%0d in the time step of an edge), %0d of %0d output changes away from an edge",
++             NAME, ASSERTS, checked_asserts, tied_asserts, RELEASES, checked_releases, tied_releases, stray_changes,
++             changes);
++    if (checked_asserts == 0 || checked_releases == 0 || checked_releases != releases)
++      $display("reset rules: FAIL, %s has %0d releases and %0d of them checked, %0d assertions checked", NAME,
++               releases, checked_releases, checked_asserts);
    end
-@@ -85,23 +106,31 @@ module reset_rules_tb;
+ endmodule
+ 
+@@ -85,23 +141,31 @@ module reset_rules_tb;
  
    tipton_rdd_tb bench ();
  
@@ -688,35 +742,35 @@ index bdb1355..766d31e 100644
 -    bench.dut.u_reset_core_pix.clk, bench.dut.u_reset_core_pix.rst_in_n, bench.dut.u_reset_core_pix.rst_out_n);
 -  reset_release_check #("u_reset_cfg", 3, 1'b1) cfg_check (
 -    bench.dut.u_reset_cfg.clk, bench.dut.u_reset_cfg.rst_in_n, bench.dut.u_reset_cfg.rst_out_n);
-+  // reset synchronizers
-+  reset_release_check #("u_reset_core") core_check (
++  // reset synchronizers, the clk_core ones with a stage ahead
++  reset_release_check #("u_reset_core", 2, 4) core_check (
 +    bench.dut.u_reset_core.clk, bench.dut.u_reset_core.test_mode,
 +    bench.dut.u_reset_core.rst_in_n, bench.dut.u_reset_core.rst_out_n);
-+  reset_release_check #("u_reset_acq_core") acq_core_check (
++  reset_release_check #("u_reset_acq_core", 2, 4) acq_core_check (
 +    bench.dut.u_reset_acq_core.clk, bench.dut.u_reset_acq_core.test_mode,
 +    bench.dut.u_reset_acq_core.rst_in_n, bench.dut.u_reset_acq_core.rst_out_n);
-+  reset_release_check #("u_reset_pix_core") pix_core_check (
++  reset_release_check #("u_reset_pix_core", 2, 4) pix_core_check (
 +    bench.dut.u_reset_pix_core.clk, bench.dut.u_reset_pix_core.test_mode,
 +    bench.dut.u_reset_pix_core.rst_in_n, bench.dut.u_reset_pix_core.rst_out_n);
-+  reset_release_check #("u_reset_acq") acq_check (
++  reset_release_check #("u_reset_acq", 1, 3) acq_check (
 +    bench.dut.u_reset_acq.clk, bench.dut.u_reset_acq.test_mode,
 +    bench.dut.u_reset_acq.rst_in_n, bench.dut.u_reset_acq.rst_out_n);
-+  reset_release_check #("u_reset_core_acq") core_acq_check (
++  reset_release_check #("u_reset_core_acq", 1, 3) core_acq_check (
 +    bench.dut.u_reset_core_acq.clk, bench.dut.u_reset_core_acq.test_mode,
 +    bench.dut.u_reset_core_acq.rst_in_n, bench.dut.u_reset_core_acq.rst_out_n);
-+  reset_release_check #("u_reset_pix") pix_check (
++  reset_release_check #("u_reset_pix", 1, 3) pix_check (
 +    bench.dut.u_reset_pix.clk, bench.dut.u_reset_pix.test_mode,
 +    bench.dut.u_reset_pix.rst_in_n, bench.dut.u_reset_pix.rst_out_n);
-+  reset_release_check #("u_reset_core_pix") core_pix_check (
++  reset_release_check #("u_reset_core_pix", 1, 3) core_pix_check (
 +    bench.dut.u_reset_core_pix.clk, bench.dut.u_reset_core_pix.test_mode,
 +    bench.dut.u_reset_core_pix.rst_in_n, bench.dut.u_reset_core_pix.rst_out_n);
-+  reset_release_check #("u_reset_cfg") cfg_check (
++  reset_release_check #("u_reset_cfg", 1, 3) cfg_check (
 +    bench.dut.u_reset_cfg.clk, bench.dut.u_reset_cfg.test_mode,
 +    bench.dut.u_reset_cfg.rst_in_n, bench.dut.u_reset_cfg.rst_out_n);
  
    // Every clk_core flop is cleared by rst_core_n. The walkers' fill counts and
    // r1_tail_valid are reloaded before any port sees them, so only this check
-@@ -141,6 +170,36 @@ module reset_rules_tb;
+@@ -141,6 +205,36 @@ module reset_rules_tb;
      was_reset <= !core_reset_n;
    end
  
@@ -753,7 +807,7 @@ index bdb1355..766d31e 100644
    // test=resets resets the core in mid-readout, where each of them is loaded
    final begin
      string test_name;
-@@ -149,5 +208,9 @@ module reset_rules_tb;
+@@ -149,5 +243,9 @@ module reset_rules_tb;
      if ($value$plusargs("test=%s", test_name) && test_name == "resets"
          && (loaded[0] == 0 || loaded[1] == 0 || loaded[2] == 0))
        $display("reset rules: FAIL, a flop was never loaded when rst_core_n fell");
