@@ -447,7 +447,8 @@ model:
 
 # Each step runs even when an earlier one failed, and prints its own result line.
 CI_STEPS := mutants-both eco2-mutants eco-bench-on-release-1.0 eco-bench-on-release-1.0-fault \
-  eco2-check-reset-rules eco2-check-reset-rules-on-release-1.1 eco2-check-xprop eco2-check-latency probe-survivors probe-survivors-fault check-xprop check-xprop-fault check-latency check-latency-fault check-latency-sizes \
+  eco2-check-reset-rules eco2-check-reset-rules-on-release-1.1 eco2-check-reset-rules-fault eco2-check-xprop \
+  eco2-check-latency probe-survivors probe-survivors-fault check-xprop check-xprop-fault check-latency check-latency-fault check-latency-sizes \
   check-record-end check-reset-rules check-bench-small-mean-fault check-bench-idle-fault check-bench-core-reset-fault \
   check-abstract-antenna check-abstract-antenna-fault \
   place early check-floorplan check-floorplan-fault check-outline check-outline-fault

@@ -98,14 +98,79 @@ proc discarded_by {sync owner} {
 }
 
 set block [ord::get_db_block]
-foreach sync {u_reset_core u_reset_acq_core u_reset_pix_core u_reset_acq u_reset_core_acq u_reset_pix
-    u_reset_core_pix u_reset_cfg} {
+set synchronizers {u_reset_core u_reset_acq_core u_reset_pix_core u_reset_acq u_reset_core_acq u_reset_pix
+  u_reset_core_pix u_reset_cfg}
+set clears {}
+foreach sync $synchronizers {
   set inst [$block findInst "$sync.g_sync_assert.assert_q\$_DFF_P_"]
-  if {$inst eq "NULL"} {
+  if {$inst ne "NULL"} {
+    dict set clears $sync [cleared_by $inst]
+  }
+}
+
+# early clears
+# A flop whose data input is gated by the flop ahead of the output of every synchronizer
+# that clears it loads its reset value at the edge where the reset asserts, so the reset
+# net that reaches it later changes nothing and its clear arc is left out.
+set early {}
+foreach sync $synchronizers {
+  set ahead [$block findInst "$sync.rst_next_n\$_DFF_P_"]
+  if {$ahead eq "NULL"} {
+    continue
+  }
+  set pending [list [[$ahead findITerm Q] getNet]]
+  set seen {}
+  while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] isSequential]} {
+          if {[[$iterm getMTerm] getName] eq "D" && [$load getName] ne "$sync.g_sync_assert.assert_q\$_DFF_P_"} {
+            dict lappend early [string map {\\ ""} [$load getName]] $sync
+          }
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+}
+dict for {flop gating} $early {
+  set owners {}
+  dict for {sync cleared} $clears {
+    if {[dict exists $cleared $flop]} {
+      lappend owners $sync
+    }
+  }
+  set missing [lmap sync $owners {expr {$sync in $gating ? [continue] : $sync}}]
+  if {[llength $missing]} {
+    verdict 0 "$flop: cleared early by [lsort -unique $gating] but also by $missing"
+    continue
+  }
+  set_disable_timing -from RESET_B -to Q [get_cells [string map {[ \\[ ] \\]} $flop]]
+  puts "reset assertion: $::corner $flop loads its reset value through its data input ([join [lsort -unique $gating] {, }])"
+}
+
+foreach sync $synchronizers {
+  if {![dict exists $clears $sync]} {
     verdict 0 "$sync: no flop that asserts its output on a clock edge"
     continue
   }
-  set cleared [cleared_by $inst]
+  set inst [$block findInst "$sync.g_sync_assert.assert_q\$_DFF_P_"]
+  set cleared [dict get $clears $sync]
   set flop [get_cells [$inst getName]]
   foreach side {max min} {
     set paths [find_timing_paths -from $flop -path_delay $side -scenes $corner -group_path_count 50000 \

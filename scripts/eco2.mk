@@ -62,8 +62,8 @@ $(ECO2)/layout.sum: $(ECO2_RUN)/.ready $(ECO_RESULTS)/final.odb
 	  $(ECO2_SRC)/constraints/*.sdc $(ECO_RESULTS)/eco_chains.txt $(ECO_RESULTS)/final.odb)
 
 $(ECO2_RESULTS)/7_3_eco.odb: $(ECO2)/layout.sum
-	cd $(ECO2_RUN) && ECO_START=../../../eco/flow/results/final.odb \
-	  ECO_CHAINS=../../../eco/flow/results/eco_chains.txt \
+	cd $(ECO2_RUN) && ECO_START=../../eco/flow/results/final.odb \
+	  ECO_CHAINS=../../eco/flow/results/eco_chains.txt \
 	  $(OPENROAD) flow/eco2_patch.tcl 2>&1 | tee ../flow/logs/7_3_eco.log
 
 $(ECO2_RESULTS)/final.odb: $(ECO2_RESULTS)/7_3_eco.odb
