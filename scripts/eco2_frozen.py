@@ -20,5 +20,6 @@ print('start = "build/eco/flow/results/final.odb"')
 print('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]')
 print("except = [" + ", ".join(f'"{name}"' for name in sorted(removed) + sorted(flops)) + "]")
 print(f'reason = "the {len(removed)} cells are the reset buffers that fed only FIFO storage, which has no '
-      f'reset now, and the {len(flops)} registers are the synchronizers\' third flops, which join their '
-      'clock trees at existing leaves"')
+      f'reset now, and the {len(flops)} registers are the synchronizers\' new flops without reset, a third '
+      'in each and one more ahead of it in the three of clk_core, which join their clock trees at existing '
+      'leaves"')
