@@ -120,16 +120,15 @@ proc new_flop {name sibling data} {
   [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
   [$inst findITerm RESET_B] connect [add_tie $x $y]
 
-  # another leaf must belong to the same branch, ungated as the synchronizer's own
+  # Another leaf must be of the same branch and level as the synchronizer's own, since an
+  # upper level's net reaches its sinks earlier and widens the skew.
   set leaf [[$sibling findITerm CLK] getNet]
   if {[sinks_of $leaf] >= $max_fanout} {
-    set branch [lindex [regexp -inline {clk_[a-z]+_\S+$} [$leaf getName]] 0]
+    set level [regsub -all {[0-9]+} [$leaf getName] #]
     set leaf ""
     set best ""
     foreach net [$block getNets] {
-      set net_name [$net getName]
-      if {[$net getSigType] ne "CLOCK" || ![string match clknet_*leaf_* $net_name]
-          || [lindex [regexp -inline {clk_[a-z]+_\S+$} $net_name] 0] ne $branch} {
+      if {[$net getSigType] ne "CLOCK" || [regsub -all {[0-9]+} [$net getName] #] ne $level} {
         continue
       }
       if {[sinks_of $net] >= $max_fanout} {
@@ -146,7 +145,7 @@ proc new_flop {name sibling data} {
       }
     }
     if {$leaf eq ""} {
-      error "eco: no leaf of $branch has room for $name"
+      error "eco: no leaf like $level has room for $name"
     }
   }
   [$inst findITerm CLK] connect $leaf
