@@ -202,16 +202,18 @@ foreach {sync ahead} $synchronizers {
 # early clears
 # Flops whose cleared value reaches logic outside their reset also load it through their
 # data input at the edge where their reset asserts, from the clk_core synchronizers' flops
-# ahead. The gate goes between the flop and its data net.
+# ahead. The gate goes between the flop and its data net. Every flop of the kit resets to
+# 0, a flop of reset value 1 holding the inverse, so the gate is an AND in each case.
 set early_clears {
-  u_output.out_room$_DFF_PN0_ sg13g2_and3_1 {A B C} u_reset_pix_core
-  u_pyramid_writer.pyr_busy$_DFF_PN0_ sg13g2_and3_1 {A B C} u_reset_acq_core
-  u_pyramid_writer.acq_running_core$_DFF_PN0_ sg13g2_and3_1 {A B C} u_reset_acq_core
-  u_pyramid_writer.wr_fine_hi$_DFF_PN0_ sg13g2_and3_1 {A B C} u_reset_acq_core
-  u_entry_fifo.empty_q$_DFF_PN1_ sg13g2_nand3b_1 {A_N B C} u_reset_acq_core
+  u_output.out_room$_DFF_PN0_ u_reset_pix_core
+  u_pyramid_writer.pyr_busy$_DFF_PN0_ u_reset_acq_core
+  u_pyramid_writer.acq_running_core$_DFF_PN0_ u_reset_acq_core
+  u_pyramid_writer.wr_fine_hi$_DFF_PN0_ u_reset_acq_core
+  u_entry_fifo.empty_q$_DFF_PN1_ u_reset_acq_core
 }
+set master sg13g2_and3_1
 set gates 0
-foreach {flop_name master pins other} $early_clears {
+foreach {flop_name other} $early_clears {
   set flop [$block findInst $flop_name]
   if {$flop eq "NULL"} {
     error "eco: the layout holds no $flop_name"
@@ -226,10 +228,9 @@ foreach {flop_name master pins other} $early_clears {
   lappend added eco2_clear_$gates
   set gated [odb::dbNet_create $block eco2_clear_${gates}_net]
   $data_pin disconnect
-  lassign $pins data_input core_input other_input
-  [$gate findITerm $data_input] connect $data
-  [$gate findITerm $core_input] connect [dict get $ahead_nets u_reset_core]
-  [$gate findITerm $other_input] connect [dict get $ahead_nets $other]
+  [$gate findITerm A] connect $data
+  [$gate findITerm B] connect [dict get $ahead_nets u_reset_core]
+  [$gate findITerm C] connect [dict get $ahead_nets $other]
   foreach iterm [$gate getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm connect $gated

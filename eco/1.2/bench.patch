@@ -486,10 +486,10 @@ index 4a1d0fb..5864375 100644
 +  whose outputs then assert with the raw port, must fail test=resets on an
 +  output change between clock edges.
 diff --git a/tests/cases/resets.txt b/tests/cases/resets.txt
-index e9e7e73..8ac9075 100644
+index e9e7e73..b053db6 100644
 --- a/tests/cases/resets.txt
 +++ b/tests/cases/resets.txt
-@@ -14,20 +14,41 @@ Drive
+@@ -14,20 +14,42 @@ Drive
    reset and into the first clk_cfg cycle after.
    rst_core_n on an idle block after an odd and an even number of GO writes,
    and after a GO written during the reset (see core_reset_go.txt).
@@ -526,8 +526,11 @@ index e9e7e73..8ac9075 100644
 +  model's next record.
    After rst_acq_n or rst_core_n: CTRL.RUN and STATUS.RUNNING read 0, word and
    block counts read 0, and RESET_ENDED is set if RUN was 1.
-   rst_core_n ends a readout at once with READOUT_STATUS at 0, and no request
-   follows until a new command, whose first request carries tag 0.
+-  rst_core_n ends a readout at once with READOUT_STATUS at 0, and no request
+-  follows until a new command, whose first request carries tag 0.
++  rst_core_n ends a readout as clk_core enters reset, with READOUT_STATUS at
++  0, and no request follows until a new command, whose first request
++  carries tag 0.
    rst_acq_n, rst_pix_n and rst_cfg_n abort a readout (ABORTED 1), every
    outstanding read is still accepted, and the records delivered are a prefix
 -  of the model's.
