@@ -1,6 +1,139 @@
 tipton-rdd releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 1d45368, with the layout of ECO 2 on ECO 1
+(runs/eco_02.rst). It is **not signed off**: the sign-off command's whole run on
+it says SIGNOFF OPEN, with 30 checks passed and the mutants item open, as in
+releases 1.0 and 1.1 (signoff/pending). Every other check of the command
+passes, and so does every project check on its layout.
+
+Change
+~~~~~~
+
+- Every reset synchronizer asserts its output on an edge of its clock, through
+  a flop without reset behind its two release flops, at the first edge after
+  the port falls (the second at worst) and releases it at the third or fourth.
+  The three of clk_core take one more flop ahead and assert and release one
+  edge later. A reset of one domain alone no longer changes a flop of another
+  clock's logic at an arbitrary point of that clock's cycle.
+- Five flops of clk_core that feed logic outside their reset (rec_ready, the
+  entry FIFO's empty flag, pyr_busy, acq_running_core and wr_fine_hi) also
+  load their reset value through their data input at the edge where the reset
+  asserts, from the flop ahead.
+- The storage of both FIFOs has no reset, so a reset of the writing side never
+  changes a word that the reading side may read.
+- The specification (Resets, Minimum length), the interface reference (Where
+  requests meet) and the integration notes (Resets, Waveform renderer) give
+  the new edge counts. The register map and ID are unchanged (revision 1).
+
+The RTL and bench changes are eco/1.2/rtl.patch and eco/1.2/bench.patch,
+applied after release 1.1's patches to a copy in build/eco2/src. The bench
+checks each synchronizer's assertion and release edges and that its output
+changes only at an edge of its clock, and resets each of rst_pix_n, rst_acq_n
+and rst_core_n alone at random points of the clock cycles in mid-traffic.
+That check fails on release 1.1's RTL (``make
+eco2-check-reset-rules-on-release-1.1``, in CI). ``make eco2-check-reset-assert``
+times every path from a synchronizer's last flop through the flops that it
+clears (doc/signoff.rst, Reset assertion paths).
+
+Commits and verdicts
+~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===================================================================
+item                        value
+==========================  ===================================================================
+release commit              1d45368 (later commits add only runs/signoff.csv's record rows,
+                            documents and run records)
+frozen design               release 1.0 as before; release 1.1's patches and ECO 1, rebuilt
+                            by ``make signoff`` before ECO 2
+patch                       eco/1.2 at 1d45368
+layout                      ECO 2 (runs/eco_02.rst): ECO 1's final database with 10 flops,
+                            5 gates and 225 tie cells added (and 6 repair buffers and 3
+                            diodes) and 189 reset buffers removed, 8 threads
+sign-off configuration      signoff/tipton_rdd_eco2.toml: the same locked limits, a [frozen]
+                            table against ECO 1 and cells_moved = 0
+whole sign-off run          Sign-off 9: SIGNOFF OPEN, 30 checks passed, mutants open
+                            (runs/signoff_05.rst)
+CI                          29 of 29 steps passed on 1d45368 in 25 minutes
+clean rebuild               not run for release 1.2
+==========================  ===================================================================
+
+Figures
+~~~~~~~
+
+From Sign-off 9 and the project's checks on ECO 2. Where a figure differs from
+release 1.1's, release 1.1's follows in brackets.
+
+==============================================  ==================================================
+figure                                          value
+==============================================  ==================================================
+setup, slow corner, func / shift                +0.085 ns (+0.090) / +2.637 ns (+2.644)
+hold, every corner and mode                     +0.047 ns, fast (+0.048)
+reset assertion paths (own check)               worst setup +0.147 ns (u_reset_cfg, slow), worst
+                                                hold +0.084 ns (u_reset_acq_core, fast)
+clk_core insertion / skew (slow)                2.668 ns (2.666) / 0.527 ns
+clk_acq, clk_cfg, clk_pix insertion (slow)      1.919 (1.917), 2.348, 0.804 ns (0.839)
+clk_acq, clk_pix skew (slow)                    0.240 ns (0.238), 0.119 ns (0.140)
+clk_core to clk_cfg at the crossing flops       0.233 ns (0.234)
+regional gates against the trunk plan           equal to release 1.1's, ACQ 0.149 ns early
+gated share, clk_core / clk_acq                 91.1% / 96.9% (91.2% / 97.0%)
+static IR drop, VDD / VSS                       0.057% / 0.051%
+power at the workload (typical)                 63.67 mW (63.61)
+DC electromigration                             0.126 of the limit
+cells added / removed / moved                   246 / 189 / 0 (sign-off's count)
+nets rerouted                                   576 (no goal)
+scan chains                                     8; chain 2 of 1,729 flops, 4 of 1,146, 7 of 118
+placed cells (fill left out)                    77,522 (77,462)
+==============================================  ==================================================
+
+Open items
+~~~~~~~~~~
+
+- Mutants: the same draw and survivors as releases 1.0 and 1.1, 24 of 30
+  against 26, in a 'tool:' row of its own. Survivor 11 lies in rdd_reset_sync,
+  which release 1.2 changes, and its reset-rules top catches it.
+- No clean ``make signoff`` of release 1.2 has run.
+
+Views
+~~~~~
+
+Committed in views/eco2/ and compared with build/eco2/flow/views by the
+configuration's rebuilt item. The LEF equals release 1.1's.
+
+==============================  ============  ================================================================
+file                            bytes         SHA-256
+==============================  ============  ================================================================
+tipton_rdd.lef                  213,224       f76047ca9cb0e3a2529f9b9a789fd81f5018da8e1e1f20a9ffaedfc76f101a26
+tipton_rdd_slow.lib             308,803       3a8903cd3f6bd267357298cde34b0b6da94b09c5cad8e7917030d4eac139bcf9
+tipton_rdd_typ.lib              308,802       3cc55d41664cd79a4f485c49dda3c3af588067a95b6af505f11179b464a7b374
+tipton_rdd_fast.lib             308,807       9f3d18bc47c0662e07f7f779bdb68a886fb76de339c0429fb234770bcc49fa49
+tipton_rdd_func_slow.sdc        89,901        4f1b3e74c1cbe44a881f0be8266b17235e534fd4bab1f503cd14bbbe00662a61
+tipton_rdd_func_typ.sdc         89,843        ec9dc5b553e56eef1f61ccd1d17245d5621b8cc1a272dfa299c3cf39a3831277
+tipton_rdd_func_fast.sdc        89,844        b7dd32d67f9f6ee61df8174aeefc252812d98e0070771a847b3a11e0af110654
+tipton_rdd_shift_slow.sdc       92,575        f8e57144a13947b76093f563a70f7a81f17c3f1231e786e43c20f6b83a91425e
+tipton_rdd_shift_typ.sdc        92,512        2e62df90152c2a817b4b894319c965a70982d004c84ac35ff6799662633169e6
+tipton_rdd_shift_fast.sdc       92,513        594a35a72e3296df8d79580a46117dcdd42aa78fdf3f96c77ff8ab5b8aacfae1
+==============================  ============  ================================================================
+
+Built, not committed, from the build that Sign-off 9 judged
+(``make eco2-release-files``). The GDS and SPEF files carry their build time.
+
+====================  ============  ================================================================
+file                  bytes         SHA-256
+====================  ============  ================================================================
+final.gds             97,933,650    96f04d363819dba4878eb61904d1a0dd16793f7056b1219425c52421050d1a80
+final.v               9,979,715     663baa38cbaa538a779b489b62ec7a1acadad15d2f6c9f088c9acfd3d3ba5882
+final_logical.v       9,974,331     b8576ce18c12b815f8c3498b0732f03ea34dd430668fb664495de0fa9a1385f3
+final_physical.v      20,705,639    9671d1af4b57e557e584d7507ec361c3d2441d14e3b64a0ba29d8c5bc65e3c2c
+final_slow.spef       86,994,208    640c49f9c93dfa476d522e0908ecd15ca11a0d7cc57a24a7203547a6f67669fd
+final_typ.spef        87,012,507    bf3314efd335e4dac5e83f8c774ba21e117ce7da5d42829afa914772e10ef03b
+final_fast.spef       87,046,532    bee388bb2b9fb7539f653f88602d062105fbfc8f2447f4f1fd438ed83b13e90b
+====================  ============  ================================================================
+
+
 Release 1.1
 -----------
 
@@ -134,13 +267,16 @@ final_fast.spef       87,056,072    f3b66d7169fed9ab26db2c927933cfca9ba70899fb72
 Rebuilding each release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` from a clean checkout of 802ad5b rebuilds route 9 (release
-1.0), then the ECO of release 1.1 from route 9's database, and runs both
-configurations side by side, each followed by the project's checks on its
-layout. ``make views`` and ``signoff run signoff/tipton_rdd.toml`` give
-release 1.0 alone; ``make eco-views`` and
-``signoff run signoff/tipton_rdd_eco.toml`` give release 1.1. Release 1.0's
-own commit, 628a224, rebuilds it without the ECO.
+``make signoff`` from a clean checkout of release 1.2's commit rebuilds route 9
+(release 1.0), then ECO 1 (release 1.1) from route 9's database and ECO 2
+(release 1.2) from ECO 1's, and runs the three configurations side by side,
+each followed by the project's checks on its layout. ``make views`` and
+``signoff run signoff/tipton_rdd.toml`` give release 1.0 alone;
+``make eco-views`` and ``signoff run signoff/tipton_rdd_eco.toml`` give
+release 1.1, and ``make eco2-views`` and
+``signoff run signoff/tipton_rdd_eco2.toml`` release 1.2. Release 1.1's commit,
+802ad5b, rebuilds the first two without ECO 2, and release 1.0's, 628a224,
+route 9 alone.
 
 Release 1.0
 -----------

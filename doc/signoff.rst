@@ -147,7 +147,12 @@ edge, and so is one that ends in storage whose contents the reset's port
 discards: a FIFO's words when the port clears both its sides, and under
 rst_core_n the reorder and pyramid macros. Every other endpoint must meet the
 period, or the check fails and names the cleared flop through which the missed
-endpoints are reached. It runs at the slow and fast corners.
+endpoints are reached. A flop whose data input the flop ahead of every
+instance that clears it gates (specification, Resets) already holds its reset
+value when the reset net reaches it, so its clear arc is left out. The check
+runs at the slow and fast corners. On ECO 2 every instance passes, the worst
+setup slack being 0.147 ns (u_reset_cfg, slow) and the worst hold slack
+0.084 ns (u_reset_acq_core, fast), runs/eco_02.rst.
 
 Fault demonstrations
 --------------------

@@ -276,3 +276,19 @@ record, linked in the first column.
      - 0
      - 0
      - 2,170,821
+   * - :doc:`eco_02`, 1d45368, ECO 1
+     - release 1.2: ECO of the reset crossings, incremental route, finish, GDS and views
+     - +0.085
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 2,171,632
+   * - :doc:`signoff_05`, 1d45368, ECO 2
+     - whole sign-off run, Sign-off 9 (release 1.2: SIGNOFF OPEN, mutants open)
+     - +0.085
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 2,171,632

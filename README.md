@@ -11,64 +11,78 @@ four regional clock gates on planned trunks, and two modes (func and shift).
 
 ![routed layout](doc/layout.png)
 
-**Release 1.1 (commit 802ad5b, layout ECO 1 on route 9) is not signed
-off.** It adds one register field and the revision to release 1.0, as a
-functional ECO on route 9's routed database: EVENTS bit 6, WIDTH_IGNORED,
-reports a ROLL_WIDTH write that was ignored because CTRL.RUN was 1, IRQ_ENABLE
-bit 6 puts it on `cfg_irq`, and ID reads 0x52440014 (revision 1 in bits 7:4).
-The sign-off command's whole run on release 1.1 (Sign-off 8,
-runs/signoff_04.rst) says **SIGNOFF OPEN**, with 30 checks passed and two
-items open that signoff/pending lists: the mutants check (24 of 30 against
-26, the same draw and survivors as release 1.0, a 'tool:' row) and the ECO's
-own goal on rerouted nets (424 against 313, since the goal left out the 46
-nets that left with the cut cones and the 111 that the router moved although
-the ECO did not change them). A clean `make signoff` of 802ad5b (clean build
-4, runs/clean_04.rst) rebuilt both layouts exactly and gave the same verdict
-and figures. Every other check passes, the frozen check among them
-(no cell of route 9 moved, only the cut cones removed), and so does every
-project check on the ECO's layout. doc/release.rst gives the release notes of
-both releases, and runs/eco_01.rst the ECO.
+**Release 1.2 (commit 1d45368, layout ECO 2 on ECO 1) is not signed off.** It
+mends the reset crossings of release 1.1, where a reset handed to another clock
+asserted with the raw port and could change that clock's flops at any point of
+its cycle. Every reset synchronizer now asserts its output on an edge of its
+clock through flops without reset, the three of clk_core with one more flop
+ahead whose output also clears five flops that feed logic outside their reset
+through their data input, and the storage of both FIFOs has no reset. The
+change is the patches in eco/1.2, laid out as ECO 2 on release 1.1's routed
+database (runs/eco_02.rst): 10 flops, 5 gates and 225 tie cells added, 189
+reset buffers that fed only FIFO storage removed, no cell moved, 246 nets new
+and 124 changed, no routing marker and no antenna net. The sign-off command's
+whole run on release 1.2 (Sign-off 9, runs/signoff_05.rst) says **SIGNOFF OPEN**, with 30 checks passed and one
+item open, the mutants check (24 of 30 against 26, the same draw and survivors
+as releases 1.0 and 1.1), in a 'tool:' row of signoff/pending; the frozen
+check and the goal of no moved cell pass.
+Every project check passes on its layout, among them the new
+`make eco2-check-reset-assert`, which times every path from a synchronizer's
+last flop through the flops it clears (worst setup slack 0.147 ns, worst hold
+0.084 ns), and the bench's reset-rules top fails on release 1.1's RTL on the
+rule of edge assertion (`make eco2-check-reset-rules-on-release-1.1`, in CI).
+No clean `make signoff` of release 1.2 has run yet. doc/release.rst gives the
+release notes of all three releases.
 
-Release 1.0 (commit 628a224, route 9) stays as it was: SIGNOFF OPEN on the
-mutants item alone. `make signoff` rebuilds it before the ECO.
+Release 1.1 (commit 802ad5b, layout ECO 1 on route 9) stays as it was:
+SIGNOFF OPEN on the mutants item and on its own goal of rerouted nets (424
+against 313), runs/signoff_04.rst; clean build 4 (runs/clean_04.rst) rebuilt
+it exactly. Release 1.0 (commit 628a224, route 9) stays SIGNOFF OPEN on the
+mutants item alone. `make signoff` rebuilds route 9, then ECO 1 on it and ECO 2
+on ECO 1, and judges the three layouts.
 
 The RTL is frozen at ba4365e. Every file of rtl/, constraints/ and flow/ that
-release 1.0 has is locked at its content, and the ECO's stage is a new file,
-flow/eco_patch.tcl. Release 1.1's RTL, model and bench changes are the
-patches in eco/, which make applies to a copy under build/eco.
+release 1.0 has is locked at its content, and the ECOs' stages are new files,
+flow/eco_patch.tcl and flow/eco2_patch.tcl. Release 1.1's RTL, model and bench
+changes are the patches in eco/, and release 1.2's those in eco/1.2, which make
+applies to copies under build/eco and build/eco2. ECO 2 builds on ECO 1, so
+every script of release 1.1 stays in the build; the scripts of the attempts
+to hold ECO 1's wiring (runs/eco_hold/, outside the build and CI) run at
+593f41b.
 
 ## Targets and results
 
-Figures are release 1.1's and come from the runs named in the last column;
-runs/ keeps their records. "ECO 1" is release 1.1's layout, route 9 after the
-ECO (runs/eco_01.rst), and "Sign-off 8" the whole sign-off run on it. "Route
-9" is the routed, extracted layout of the frozen netlist, release 1.0's, that
-Sign-off 6 judged. Where release 1.0's figure differs, it follows in
-brackets.
+Figures are release 1.2's and come from the runs named in the last column;
+runs/ keeps their records. "ECO 2" is release 1.2's layout, ECO 1 after the
+second ECO (runs/eco_02.rst), and "Sign-off 9" the whole sign-off run on it.
+"ECO 1" is release 1.1's layout and "Sign-off 8" the run on it; "route 9" is
+release 1.0's. Where release 1.1's figure differs, it follows in brackets.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| readout throughput (bench goal) | 990 items per 1,000 cycles at least | 998 | Sign-off 8, ECO 1 |
-| read data to column record | 14 core cycles or less | 13 (step 1.0, B = 4); 13, 12, 12, 11 at B = 5 to 8 | `make eco-check-latency` on the patched RTL; `check-latency-sizes` on release 1.0's, c311df1 |
-| starting utilization, outline | 52%, 2:1, long side south | 51.89%, core 2,736.96 x 1,368.36 um, die 2,782.08 x 1,391.04 um, kept by the ECO | `make check-outline`, route 9; frozen outline, Sign-off 8 |
-| setup WNS, slow corner, func | 0 | +0.090 ns | Sign-off 8, ECO 1 |
-| setup WNS, slow corner, shift | 0 | +2.644 ns (+2.645) | Sign-off 8, ECO 1 |
-| hold, every corner and mode | 0 | +0.048 ns (fast corner, both modes) | Sign-off 8, ECO 1 |
-| slew, capacitance, fanout, every corner and mode | Liberty limits | no miss | Sign-off 8, ECO 1 |
-| clock-pin slew at the typical corner | 150 ps | 95.2 ps worst, 0 pins over | Sign-off 8, ECO 1 |
-| regional gate enables (ACQ, PYRAMID, ZOOM, OUTPUT) | setup and hold met, no exception | setup 4.209 ns at worst (ZOOM, func, slow), hold 0.692 ns at worst (PYRAMID, fast) | `make eco-gate-slacks` on Sign-off 8 |
-| insertion delay (late arrival, 5% OCV, slow) | 2.7 ns or less | clk_core 2.666 ns, clk_acq 1.917, clk_cfg 2.348 (2.339), clk_pix 0.839 ns | `make eco-check-clock-tree`, ECO 1 |
-| skew within each domain | 0.6 ns or less | clk_core 0.527 ns (with the 8 SRAM clocks), clk_acq 0.238, clk_cfg 0.135 (0.134), clk_pix 0.140 ns | `make eco-check-clock-tree`, ECO 1 |
-| skew clk_core to clk_cfg at crossing flops | 0.6 ns or less | 0.234 ns at 530 flops | `make eco-check-clock-tree`, ECO 1 |
-| gate arrival against the trunk plan | within 0.15 ns | OUTPUT 1.160 (plan 1.24), ZOOM 0.796 (0.71), PYRAMID 0.963 (0.88), ACQ 0.451 ns (0.60); worst ACQ, 0.149 ns early | `make eco-check-clock-tree`, ECO 1; plan of 318e508 |
-| clk_core and clk_acq flops behind a regional gate | 85% at least | 91.2% of 6,892 clk_core flops, 97.0% of 2,287 clk_acq flops | `make eco-check-gated-share`, ECO 1 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, no shape on TopMetal2; Metal5 carries supply over the macros only (departure below) | Sign-off 8, `make eco-check-tm2`, ECO 1 |
-| static IR drop | 2.5% per rail | 0.057% VDD, 0.051% VSS (supply at the TopMetal2 crossings, 63.6 mW at the workload, typical corner) | Sign-off 8, ECO 1 |
-| DC electromigration | the kit's DC limits | 0.126 of the DC limit at worst (VSS, Metal1) | `make eco-check-em` on Sign-off 8 |
-| DRC, LVS | clean | no DRC marker (862 KLayout rules), LVS 13 of 13 items | Sign-off 8, ECO 1 |
-| mutants caught | 26 of 30 at least | 24 of 30, **missed** (the same draw and survivors as release 1.0) | Sign-off 8 on the patched RTL; release 1.0: Sign-off 6 (draw of ba4365e), the same at 068be39 and 628a224 (runs/mutants_01.rst, runs/release_03.rst) |
-| instances | about 63,000 at the floorplan and about 75,000 routed (plan); about 31,000 as placed (requirements' estimate) | 63,268 at the floorplan; 77,462 placed on ECO 1 (77,350 on route 9), fill left out | place_07, c311df1; Sign-off 8 |
-| ECO size (release 1.1's goals, from the patch's synthesis) | cells added 236, removed 93, moved 0, nets rerouted 313 at most | 156 added, 46 removed, 0 moved, 424 nets rerouted, **missed** | Sign-off 8, ECO 1 |
+| readout throughput (bench goal) | 990 items per 1,000 cycles at least | 998 | Sign-off 9, ECO 2 |
+| read data to column record | 14 core cycles or less | 13 (step 1.0, B = 4); 13, 12, 12, 11 at B = 5 to 8 | `make eco2-check-latency` on release 1.2's RTL; `check-latency-sizes` on release 1.0's, c311df1 |
+| starting utilization, outline | 52%, 2:1, long side south | 51.89%, core 2,736.96 x 1,368.36 um, die 2,782.08 x 1,391.04 um, kept by both ECOs | `make check-outline`, route 9; frozen outline, Sign-off 9 |
+| setup WNS, slow corner, func | 0 | +0.085 ns (+0.090) | Sign-off 9, ECO 2 |
+| setup WNS, slow corner, shift | 0 | +2.637 ns (+2.644) | Sign-off 9, ECO 2 |
+| hold, every corner and mode | 0 | +0.047 ns (+0.048; fast corner, both modes) | Sign-off 9, ECO 2 |
+| reset assertion through the cleared flops (own check, release 1.2) | one period, setup and hold | setup 0.147 ns at worst (u_reset_cfg, slow), hold 0.084 ns at worst (u_reset_acq_core, fast) | `make eco2-check-reset-assert`, ECO 2 |
+| slew, capacitance, fanout, every corner and mode | Liberty limits | no miss | Sign-off 9, ECO 2 |
+| clock-pin slew at the typical corner | 150 ps | 95.2 ps worst, 0 pins over | Sign-off 9, ECO 2 |
+| regional gate enables (ACQ, PYRAMID, ZOOM, OUTPUT) | setup and hold met, no exception | setup 4.204 ns at worst (ZOOM, func, slow; 4.209), hold 0.693 ns at worst (PYRAMID, fast; 0.692) | `make eco2-gate-slacks` on Sign-off 9 |
+| insertion delay (late arrival, 5% OCV, slow) | 2.7 ns or less | clk_core 2.668 ns (2.666), clk_acq 1.919 (1.917), clk_cfg 2.348, clk_pix 0.804 ns (0.839) | `make eco2-check-clock-tree`, ECO 2 |
+| skew within each domain | 0.6 ns or less | clk_core 0.527 ns (with the 8 SRAM clocks), clk_acq 0.240 (0.238), clk_cfg 0.135, clk_pix 0.119 ns (0.140) | `make eco2-check-clock-tree`, ECO 2 |
+| skew clk_core to clk_cfg at crossing flops | 0.6 ns or less | 0.233 ns at 530 flops (0.234) | `make eco2-check-clock-tree`, ECO 2 |
+| gate arrival against the trunk plan | within 0.15 ns | OUTPUT 1.160 (plan 1.24), ZOOM 0.797 (0.71), PYRAMID 0.963 (0.88), ACQ 0.451 ns (0.60); worst ACQ, 0.149 ns early | `make eco2-check-clock-tree`, ECO 2; plan of 318e508 |
+| clk_core and clk_acq flops behind a regional gate | 85% at least | 91.1% of 6,898 clk_core flops, 96.9% of 2,289 clk_acq flops (91.2%, 97.0%) | `make eco2-check-gated-share`, ECO 2 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, no shape on TopMetal2; Metal5 carries supply over the macros only (departure below) | Sign-off 9, `make eco2-check-tm2`, ECO 2 |
+| static IR drop | 2.5% per rail | 0.057% VDD, 0.051% VSS (supply at the TopMetal2 crossings, 63.7 mW at the workload, typical corner) | Sign-off 9, ECO 2 |
+| DC electromigration | the kit's DC limits | 0.126 of the DC limit at worst (VSS, Metal1) | `make eco2-check-em` on Sign-off 9 |
+| DRC, LVS | clean | no DRC marker (862 KLayout rules), LVS 13 of 13 items | Sign-off 9, ECO 2 |
+| mutants caught | 26 of 30 at least | 24 of 30, **missed** (the same draw and survivors as releases 1.0 and 1.1) | Sign-off 9 on release 1.2's RTL; release 1.1: Sign-off 8; release 1.0: Sign-off 6 (draw of ba4365e), the same at 068be39 and 628a224 (runs/mutants_01.rst, runs/release_03.rst) |
+| instances | about 63,000 at the floorplan and about 75,000 routed (plan); about 31,000 as placed (requirements' estimate) | 63,268 at the floorplan; 77,522 placed on ECO 2 (77,462), fill left out | place_07, c311df1; Sign-off 9 |
+| ECO 2 size (release 1.2) | cells moved 0 | 246 added, 189 removed, 0 moved, 576 nets rerouted | Sign-off 9, ECO 2 |
+| ECO 1 size (release 1.1's goals, from the patch's synthesis) | cells added 236, removed 93, moved 0, nets rerouted 313 at most | 156 added, 46 removed, 0 moved, 424 nets rerouted, **missed** | Sign-off 8, ECO 1 |
 
 The planned size is that of the full-size netlist at BOUNDARIES_PER_WORD = 4,
 with the function unchanged. It is about twice the requirements' estimate of
@@ -138,8 +152,12 @@ them; Sign-off 5 did not finish).
   diode clears only the layers at and above the one it joins on
   (`make check-antenna-strict`, in `make signoff` from 2da15f7; no marker over
   31 rules on route 9).
-- CI: `.ci/run` on a clean clone with an empty HOME passed 23 steps and failed
-  none on d6e1cb6, in 30 minutes beside the clean build of release 1.1: both
+- CI: `.ci/run` on a clean clone with an empty HOME passed 29 steps and failed
+  none on 1d45368, in 25 minutes beside Sign-off 9, with release 1.2's bench,
+  coverage and mutants, its reset-rules top on its RTL, on release 1.1's RTL
+  and on three broken copies, and its four-state and latency checks. It
+  passed 23 of 23 on d6e1cb6, in 30 minutes beside the clean build of release
+  1.1: both
   releases' bench, coverage and mutants side by side (`make mutants-both`,
   9 minutes), the patched bench failing on release 1.0's register block and
   its fault target, the survivor probe and the rest as before. On 628a224 it
@@ -158,6 +176,24 @@ them; Sign-off 5 did not finish).
   freezes ports, pins, pin order, outline, placement and clock tree against
   route 9; Sign-off 8 passes 30 checks on it (runs/signoff_04.rst), and every
   project check passes on its layout. Its views are committed in views/eco/.
+- Release 1.2 as ECO 2 on ECO 1 (runs/eco_02.rst): eco/1.2's patches applied
+  after release 1.1's to a copy, its synthesis with release 1.0's settings,
+  and flow/eco2_patch.tcl on ECO 1's final database, which adds the
+  synchronizers' new flops behind their second flops in the scan chains and
+  on clock leaves of the same level, puts an AND before the data input of the
+  five early-cleared flops, ties the 1,240 storage flops' resets off, removes
+  the reset buffers left driving nothing, and routes only new and changed
+  nets. Its configuration, signoff/tipton_rdd_eco2.toml, freezes ports, pins,
+  pin order, outline, placement and clock tree against ECO 1 and bounds
+  cells_moved at 0. Its views are committed in views/eco2/.
+- Reset crossings: the bench's reset-rules top checks each synchronizer's
+  assertion and release edges and that its output changes only at an edge of
+  its clock, driven by 28 resets of rst_pix_n, rst_acq_n and rst_core_n alone
+  at random points of the clock cycles in mid-traffic (test=resets), and fails
+  on release 1.1's RTL. The count of column records taken during rst_core_n
+  counts clk_pix edges from the reset's own fall. `make eco2-check-reset-assert`
+  times the paths through the flops' clear arcs, which sign-off's timing leaves
+  out.
 
 ### Open
 
@@ -191,6 +227,13 @@ them; Sign-off 5 did not finish).
   neither taken into make nor signed off (runs/eco_01.rst, Holding the frozen
   wiring). Keeping the held wires through that session is the next step. Both
   items stand in signoff/pending.
+- Release 1.2 carries the same mutants item, in its own 'tool:' row: the same
+  draw and the same six survivors, one of which (11) lies in rdd_reset_sync,
+  which release 1.2 changes, and is caught by its reset-rules top, as are 22
+  and 29 (`make eco2-check-reset-rules-fault`, in CI).
+- No clean `make signoff` of release 1.2 has run: Sign-off 9 judged ECO 2 in
+  the development build, which rebuilt route 9 and ECO 1 on a fresh machine
+  (ECO 1's final netlist and its ten views equal to release 1.1's).
 
 ### Departures from the plan
 
@@ -206,6 +249,20 @@ them; Sign-off 5 did not finish).
   chip's grid is not known to the block.
 
 ### Weaknesses found and answered
+
+- Release 1.1's synchronizers that hand a reset to another clock asserted
+  with the raw port, and each FIFO's storage was cleared by its writing side's
+  reset while the other side could read it, so a reset of one domain alone
+  could change flops inside the setup and hold window of another clock's
+  logic. Release 1.2 mends both (runs/eco_02.rst). Its first form, edge
+  assertion alone, still missed the period by up to 2.8 ns in clk_core,
+  because the reset nets reach some flops 2 to 3 ns after the edge and those
+  flops start paths of most of a period into the readout logic; the final
+  form clears those five flops through their data input as well.
+- The bench's count of column records taken during rst_core_n treated a fall
+  in the same time step as a clk_pix edge as after it, which hid that
+  coincidence. From release 1.2 the count uses the reset itself and counts
+  clk_pix edges from its fall.
 
 - The interface reference states two values that outputs hold while idle,
   and the bench checked neither in every cycle: `rd_rsp_ready` high while no
@@ -235,6 +292,20 @@ them; Sign-off 5 did not finish).
   5, as the specification gives, and 13 at the default of 4.
 
 ### Weaknesses found and not yet answered
+
+- Release 1.2's reset assertion paths are met with small margins in two
+  places: 0.147 ns of setup from u_reset_cfg (slow) and 0.084 ns of hold from
+  u_reset_acq_core (fast). The five early-cleared flops were chosen by timing
+  the layout; a later change to the layout can make another cleared flop's
+  paths miss, and the check then fails, as it must.
+- The reset assertion check leaves out storage whose contents the reset's port
+  discards (a FIFO's words when the port clears both its sides, and the
+  reorder and pyramid macros under rst_core_n) on an argument, not a proof:
+  no readout and no FIFO read uses such a word before it is written again.
+- In test mode the five early-cleared flops capture through their AND with
+  the flops ahead, which hold shifted values then, so ATPG must treat them as
+  logic. Scan shift is not affected (`make eco2-check-scan-shift`).
+- clk_core's insertion delay on ECO 2 is 2.668 ns against 2.7 ns (32 ps).
 
 - Two clock figures are met by small margins on route 9: clk_core insertion
   is 2.666 ns against 2.7 ns (34 ps) and the ACQ gate arrives 0.149 ns before
@@ -302,6 +373,15 @@ and mutants and goals (nets_rerouted) open, every figure equal to Sign-off
 check passed on both layouts, the strict antenna deck included, and the
 whole run took 337 minutes on 8 threads beside other runs.
 
+Release 1.2 is commit 1d45368. `make signoff` from a clean checkout of it
+builds the three releases in turn, route 9, ECO 1 on route 9 and ECO 2 on ECO
+1, and runs the three configurations side by side, each followed by the
+project's checks on its layout. No clean build of release 1.2 has run yet.
+Sign-off 9 judged ECO 2 in the development build, where route 9 and ECO 1 had
+been rebuilt on a fresh machine with `make eco-finish THREADS=8` and ECO 1's
+final netlist and ten views came out equal to release 1.1's; ECO 2 ran there
+with `make eco2-views THREADS=8`.
+
 Release 1.0 is commit 628a224: RTL of ba4365e, flow and constraints of
 333669a, views of 3ed5e51, bench of 628a224, layout route 9. It is **not
 signed off**. The whole sign-off run on it (runs/signoff_03.rst) says
@@ -328,7 +408,8 @@ rebuild.
 | views/ | the hand-off LEF abstract, Liberty models and port constraints of the final layout, copied in by `make views-commit` |
 | tests/ | directed cases of the bench (tests/cases) and the benches of the own checks |
 | eco/ | release 1.1's patches to the RTL, the reference model and the bench, which make applies to a copy in build/eco/src |
-| views/eco/ | release 1.1's LEF, Liberty and SDC views, copied in by `make eco-views-commit` |
+| eco/1.2/ | release 1.2's patches to the RTL and the bench, which make applies after release 1.1's to a copy in build/eco2/src |
+| views/eco/, views/eco2/ | release 1.1's and release 1.2's LEF, Liberty and SDC views, copied in by `make eco-views-commit` and `make eco2-views-commit` |
 
 ## Tools
 
@@ -356,9 +437,15 @@ kit. `make model` also needs Debian's rumur, which CI does not use.
 | `make probe-survivors` | after `make mutants`: every output port of each survivor traced cycle by cycle against the design with no mutant, in every bench run from three starts; not a sign-off check (`-fault`: caught mutant 3 must differ) |
 | `make gate-slacks` | each regional gate enable's setup and hold slack in both modes at every corner, from the whole sign-off run |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | the whole flow from a clean checkout, release 1.0 and then release 1.1's ECO, the sign-off command on both layouts side by side (`SIGNOFF_FLAGS=--record` to record them), then the project's own checks on each final netlist and layout |
+| `make signoff` | the whole flow from a clean checkout, release 1.0, then release 1.1's ECO and release 1.2's ECO on it, the sign-off command on the three layouts side by side (`SIGNOFF_FLAGS=--record` to record them), then the project's own checks on each final netlist and layout |
 | `make eco-views`, `make eco-views-commit` | release 1.1: the patched copy, its synthesis, the ECO on route 9 (`make eco-layout`), finish, GDS and views, and the copy of its views into views/eco/ |
 | `make eco-mutants`, `make mutants-both` | lock, design, bench, coverage and mutants of the ECO's configuration on the patched copy; both releases' runs side by side (CI) |
 | `make eco-bench-on-release-1.0` | the patched bench on release 1.0's register block, which must fail on the ID and on WIDTH_IGNORED (`-fault`: release 1.1's block must pass it, so the target fails) |
 | `make eco-check-clock-tree`, `eco-check-scan-shift`, `eco-check-xprop-final`, `eco-check-gated-share`, `eco-check-tm2`, `eco-check-em`, `eco-check-antenna-strict`, `eco-gate-slacks`, `eco-check-latency` | the project's checks on release 1.1's layout |
 | `make eco-wires`, `make doc/eco_area.png`, `make eco-release-files` | the wiring that the ECO changed, per net, from both DEF files; the picture of the ECO's area; sizes and SHA-256 of release 1.1's built files |
+| `make eco2-views`, `make eco2-views-commit` | release 1.2: the copy with both releases' patches, its synthesis, ECO 2 on release 1.1's database (`make eco2-layout`, flow/eco2_patch.tcl), finish, GDS and views, and the copy of its views into views/eco2/ |
+| `make eco2-mutants` | lock, design, bench, coverage and mutants of release 1.2's configuration on its copy (CI) |
+| `make eco2-check-reset-rules` | release 1.2's reset-rules top on its RTL: every synchronizer's assertion and release edges, its output changing only at an edge of its clock, the flops that rst_core_n must clear (CI; `-on-release-1.1` must fail on release 1.1's RTL, `-fault` on three broken copies) |
+| `make eco2-check-reset-assert` | every path from a synchronizer's last flop through the flops it clears, through the clear arcs, at the slow and fast corners of release 1.2's layout (`-fault`: release 1.1's layout must fail on its seven synchronizers that assert with the port) |
+| `make eco2-check-clock-tree`, `eco2-check-scan-shift`, `eco2-check-xprop-final`, `eco2-check-gated-share`, `eco2-check-tm2`, `eco2-check-em`, `eco2-check-antenna-strict`, `eco2-gate-slacks`, `eco2-check-latency`, `eco2-check-xprop` | the project's checks on release 1.2's layout, and on its RTL for the last two |
+| `make eco2-wires`, `make doc/eco2_area.png`, `make eco2-release-files` | the wiring that ECO 2 changed against release 1.1's layout; the picture of its area; sizes and SHA-256 of release 1.2's built files |
