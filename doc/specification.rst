@@ -666,22 +666,6 @@ flops it clears must settle within one period of that clock. All four clocks
 run during any reset. No port accepts a transfer while the logic behind it is in
 reset.
 
-Five flops of clk_core feed logic outside their reset through paths that take
-most of a period, so the reset net reaches them too late in the cycle for those
-paths. They also load their reset value through their data input at the edge
-where their reset asserts, from the flop ahead in the clk_core instances, whose
-output is the value that the instance's output takes at the next edge:
-
-=====================================  ======================  =======================================
-Flop                                   Reset ports             Read by
-=====================================  ======================  =======================================
-``u_output.rec_ready``                 rst_core_n, rst_pix_n   readout control, mapper, reorder buffer
-``u_entry_fifo.empty_q`` (read side)   rst_core_n, rst_acq_n   mapper's read queue, pyramid bank
-``u_pyramid_writer.pyr_busy``          rst_core_n, rst_acq_n   mapper's read queue, pyramid bank
-``u_pyramid_writer.acq_running_core``  rst_core_n, rst_acq_n   mapper's read queue, pyramid bank
-``u_pyramid_writer.wr_fine_hi``        rst_core_n, rst_acq_n   mapper's read queue
-=====================================  ======================  =======================================
-
 ====================  ========  ==========  ===============================================
 Instance              Clock     Reset port  Clears
 ====================  ========  ==========  ===============================================
@@ -707,10 +691,26 @@ reset of clk_core and can still be taken. The registers see the three clk_core
 resets (of clk_core, of the entry FIFO and of the output FIFO) through a
 two-flop synchronizer into clk_cfg. The storage of both FIFOs has no reset, so a
 reset of the writing side never changes a word that the reading side may still
-read. While a reset of clk_core or clk_acq is seen
-there, CTRL.RUN reads 0 and a write that sets it has no effect, for the time
-given in the interface reference (Registers). In test mode every
-``rdd_reset_sync`` passes its reset port straight through (see `Test`_).
+read. While a reset of clk_core or clk_acq is seen there, CTRL.RUN reads 0 and a
+write that sets it has no effect, for the time given in the interface reference
+(Registers). In test mode every ``rdd_reset_sync`` passes its reset port
+straight through (see `Test`_).
+
+Five flops of clk_core feed logic outside their reset through paths that take
+most of a period, so the reset net reaches them too late in the cycle for those
+paths. They also load their reset value through their data input at the edge
+where their reset asserts, from the flop ahead in the clk_core instances, whose
+output is the value that the instance's output takes at the next edge:
+
+=====================================  ======================  =======================================
+Flop                                   Reset ports             Read by
+=====================================  ======================  =======================================
+``u_output.rec_ready``                 rst_core_n, rst_pix_n   readout control, mapper, reorder buffer
+``u_entry_fifo.empty_q`` (read side)   rst_core_n, rst_acq_n   mapper's read queue, pyramid bank
+``u_pyramid_writer.pyr_busy``          rst_core_n, rst_acq_n   mapper's read queue, pyramid bank
+``u_pyramid_writer.acq_running_core``  rst_core_n, rst_acq_n   mapper's read queue, pyramid bank
+``u_pyramid_writer.wr_fine_hi``        rst_core_n, rst_acq_n   mapper's read queue
+=====================================  ======================  =======================================
 
 .. list-table::
    :header-rows: 1
@@ -720,10 +720,9 @@ given in the interface reference (Registers). In test mode every
      - Effect
    * - rst_core_n
      - Every clk_core flop and both sides of the entry FIFO and of the output
-       FIFO are reset. CTRL.RUN is cleared, with RESET_ENDED if it was 1. Any readout
-       ends as clk_core enters reset, with READOUT_STATUS at 0. The word and
-       block counts read 0
-       until the next start.
+       FIFO are reset. CTRL.RUN is cleared, with RESET_ENDED if it was 1. Any
+       readout ends as clk_core enters reset, with READOUT_STATUS at 0. The
+       word and block counts read 0 until the next start.
    * - rst_acq_n
      - Every clk_acq flop and both sides of the entry FIFO are reset. The
        clk_core word and block counts are cleared and read 0 until the next
@@ -738,16 +737,15 @@ given in the interface reference (Registers). In test mode every
        is aborted, and acquisition stops normally with the record kept.
 
 Each domain thus enters reset at the first or second edge of its clock after its
-reset port falls (the second or third for clk_core). From that edge its flops hold their reset values and its ports
-accept nothing, and a transfer at that edge or an earlier one is still
-performed. In
-clk_pix this keeps the column port register, which rst_core_n does not clear,
-away from the output FIFO's read side while that side is cleared.
-RESET_ENDED is set when clk_cfg, out of reset, sees a reset of clk_core or
-clk_acq clear CTRL.RUN, so resets whose ports fall in the same clk_cfg cycle as
-rst_cfg_n leave EVENTS at 0. Around a reset of clk_core, READOUT_DONE and
-CMD_REFUSED may also be set (order free), because their toggles in clk_core are
-cleared by that reset.
+reset port falls (the second or third for clk_core). From that edge its flops
+hold their reset values and its ports accept nothing, and a transfer at that
+edge or an earlier one is still performed. The column port register, which
+rst_core_n does not clear, therefore loads from the output FIFO's read side only
+before or after that side is cleared, never while it changes. RESET_ENDED is set
+when clk_cfg, out of reset, sees a reset of clk_core or clk_acq clear CTRL.RUN,
+so resets whose ports fall in the same clk_cfg cycle as rst_cfg_n leave EVENTS
+at 0. Around a reset of clk_core, READOUT_DONE and CMD_REFUSED may also be set
+(order free), because their toggles in clk_core are cleared by that reset.
 
 Minimum length
 ~~~~~~~~~~~~~~
