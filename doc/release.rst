@@ -57,7 +57,7 @@ sign-off configuration      signoff/tipton_rdd_eco2.toml: the same locked limits
                             table against ECO 1 and cells_moved = 0
 whole sign-off run          Sign-off 9: SIGNOFF OPEN, 30 checks passed, mutants open
                             (runs/signoff_05.rst)
-CI                          29 of 29 steps passed on 1d45368 in 25 minutes
+CI                          29 of 29 steps passed on 1d45368 in 25 minutes, and on 20bb34d
 clean rebuild               not run for release 1.2
 ==========================  ===================================================================
 
