@@ -154,7 +154,7 @@ them; Sign-off 5 did not finish).
   31 rules on route 9).
 - CI: `.ci/run` on a clean clone with an empty HOME passed 29 steps and failed
   none on 1d45368, in 25 minutes beside Sign-off 9, and again on 20bb34d in
-  26 minutes, with release 1.2's bench,
+  23 minutes, with release 1.2's bench,
   coverage and mutants, its reset-rules top on its RTL, on release 1.1's RTL
   and on three broken copies, and its four-state and latency checks. It
   passed 23 of 23 on d6e1cb6, in 30 minutes beside the clean build of release
