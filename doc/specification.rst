@@ -513,11 +513,13 @@ pyramid read is in flight. It is aborted by an ABORT write, a write that changes
 CTRL.RUN, CTRL.ROLL going to 1, and rst_cfg_n, rst_pix_n or rst_acq_n. No new
 request is presented later than the third clk_core edge after the abort (the
 clk_cfg edge at which its write is performed or the registers enter reset, or
-the fall of rst_acq_n or rst_pix_n). A request already presented stays until the
-hub takes it, and every outstanding response and pyramid read is still taken and
-dropped. The ZOOM region stays open while the readout ends, whatever the output
-FIFO holds, and records not yet written to the output FIFO are discarded before
-it, so an aborted readout can end while the FIFO is full.
+the fall of rst_acq_n or rst_pix_n), or the fourth when such a fall comes within
+a flop's setup time of the first clk_core edge after it, because its clk_core
+synchronizer then asserts one edge later (see `Resets`_). A request already presented stays
+until the hub takes it, and every outstanding response and pyramid read is still
+taken and dropped. The ZOOM region stays open while the readout ends, whatever
+the output FIFO holds, and records not yet written to the output FIFO are
+discarded before it, so an aborted readout can end while the FIFO is full.
 
 When a readout ends, READOUT_STATUS.ACTIVE falls, READOUT_DONE is set after it,
 READOUT_STATUS.COLUMNS gives the records written to the output FIFO (D after a

@@ -178,6 +178,17 @@ table and cells_moved = 0 among the passes. Setup slack is +0.085 ns at the
 slow corner (ECO 1: +0.090 ns), on a path of the item walker that the ECO did
 not change, and hold +0.047 ns (+0.048).
 
+Two bounds that the documents state were measured in simulation of release
+1.2's RTL with a measurement bench outside the repository, over four seeds.
+After rst_core_n or rst_acq_n rises, a write that sets CTRL.RUN was ignored up
+to the fourth clk_cfg edge at most and taken from the fifth on, in 200
+releases of each against the documented fifth and sixth. After rst_acq_n or
+rst_pix_n falls in mid-readout, the latest new request was loaded at the third
+clk_core edge (rst_acq_n) and the second (rst_pix_n), in 200 falls of each.
+Simulation has no setup window, and a fall within a flop's setup time of the
+first edge delays the clk_core synchronizer's assertion by one edge, so the
+specification gives the fourth edge for that case.
+
 Not run
 -------
 
